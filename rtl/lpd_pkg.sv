@@ -28,6 +28,7 @@ package lpd_pkg;
   localparam int ROW_BITS      = 8;
   localparam int SPILL_BITS    = 4;
   localparam int QUEUE_ENTRIES = 20;
+  localparam int QUEUE_INDEX_BITS = 5;
 
   // Reset
   localparam int RESET_MIN_CYCLES = 4;

@@ -1,0 +1,148 @@
+// =============================================================================
+// lpd_store_tb.sv -- sweep, writes and reads of the sixteen macros
+// =============================================================================
+
+module lpd_store_tb;
+
+  import lpd_pkg::*;
+
+  localparam int CYCLES = 4000;
+
+  // ===========================================================================
+  // Store under test
+  // ===========================================================================
+
+  logic                                          clk = 1'b0;
+  logic                                          reset;
+  logic                                          scan_enable;
+  logic                                          w1_valid;
+  logic [SLOT_BITS-1:0]                          w1_slot;
+  logic [ENTRIES-1:0][LINE_BYTES-1:0]            w1_vector;
+  logic                                          l1_read;
+  logic [SLOT_BITS-1:0]                          l1_slot;
+  logic [BANKS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] read_data;
+  logic                                          sweep_active;
+  logic                                          sweep_done_next;
+
+  lpd_store dut (.*);
+
+  always #5 clk = !clk;
+
+  // ===========================================================================
+  // Reference
+  // ===========================================================================
+
+  logic [ENTRIES-1:0][LINE_BYTES-1:0] memory [1024];
+  logic [ENTRIES-1:0][LINE_BYTES-1:0] want;
+  logic                               check_read;
+  logic [BANK_BITS-1:0]               read_bank;
+  int                                 cycle;
+  int                                 errors;
+  int                                 reads;
+  int                                 writes;
+  int                                 sweep_cycles;
+  int                                 released;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  initial begin
+    logic in_reset;
+    logic sweeping;
+
+    reset        = 1'b1;
+    scan_enable  = 1'b0;
+    w1_valid     = 1'b0;
+    w1_slot      = '0;
+    w1_vector    = '0;
+    l1_read      = 1'b0;
+    l1_slot      = '0;
+    errors       = 0;
+    reads        = 0;
+    writes       = 0;
+    check_read   = 1'b0;
+    released     = -1;
+    sweep_cycles = 0;
+    for (int s = 0; s < 1024; s++) begin
+      memory[s] = {8{$urandom()}};
+    end
+
+    for (cycle = 0; cycle < CYCLES; cycle++) begin
+      in_reset = cycle < 3 || (cycle >= 2000 && cycle < 2004);
+      reset    = in_reset;
+      sweeping = sweep_active;
+
+      // Write and read on different banks, as the write queue chooses them
+      scan_enable = cycle >= 1500 && cycle < 1600;
+      w1_valid    = $urandom_range(3) != 0;
+      w1_slot     = SLOT_BITS'($urandom());
+      w1_vector   = {8{$urandom()}};
+      l1_read     = $urandom_range(3) != 0;
+      l1_slot     = SLOT_BITS'($urandom());
+      if (w1_valid && l1_read && w1_slot[BANK_BITS-1:0] == l1_slot[BANK_BITS-1:0]) begin
+        w1_valid = 1'b0;
+      end
+
+      #1;
+      if (sweep_done_next !== (!in_reset && (!sweep_active || sweep_cycles == ROWS - 1))) begin
+        fail("sweep_done_next");
+      end
+
+      // Reference for the next edge
+      if (sweeping || in_reset) begin
+        for (int s = 0; s < 1024; s++) begin
+          if (s[SLOT_BITS-1:BANK_BITS] == sweep_cycles) begin
+            memory[s] = '0;
+          end
+        end
+      end else if (!scan_enable) begin
+        if (l1_read) begin
+          want      = memory[l1_slot];
+          read_bank = l1_slot[BANK_BITS-1:0];
+          reads++;
+        end
+        if (w1_valid) begin
+          memory[w1_slot] = w1_vector;
+          writes++;
+        end
+      end
+      check_read = !sweeping && !in_reset && !scan_enable && l1_read;
+
+      @(posedge clk);
+      @(negedge clk);
+
+      if (check_read && read_data[read_bank] !== want) begin
+        fail($sformatf("bank %0d read %h, expected %h", read_bank, read_data[read_bank], want));
+      end
+
+      // Sweep length
+      if (in_reset) begin
+        sweep_cycles = 0;
+        released     = cycle;
+      end else if (sweep_active) begin
+        sweep_cycles++;
+      end else if (sweeping) begin
+        if (sweep_cycles + 1 != ROWS) begin
+          fail($sformatf("sweep took %0d cycles", sweep_cycles));
+        end
+      end
+      if (!in_reset && sweeping && !sweep_active && cycle - released != ROWS) begin
+        fail($sformatf("sweep ended %0d cycles after reset", cycle - released));
+      end
+    end
+
+    if (reads < 1000 || writes < 1000) begin
+      fail($sformatf("too little traffic: %0d reads, %0d writes", reads, writes));
+    end
+    $display("lpd_store_tb: %0d reads, %0d writes, %0d errors", reads, writes, errors);
+    if (errors != 0) begin
+      $error("lpd_store_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
