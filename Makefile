@@ -14,6 +14,7 @@ all: final
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,43 @@
+# ==============================================================================
+# checks.mk -- memory list and withdrawn-shape checks
+# ==============================================================================
+
+.PHONY: memory-list check-memory-list check-withdrawn check-withdrawn-selftest
+
+# ------------------------------------------------------------------------------
+# Memory list
+# ------------------------------------------------------------------------------
+
+MEMORY_LIST_ARGS := -use fakeram_256x64
+
+memory-list:
+	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o flow/memory_list.mk
+
+check-memory-list:
+	mkdir -p $(BUILD)
+	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(BUILD)/memory_list.mk
+	diff -u flow/memory_list.mk $(BUILD)/memory_list.mk
+
+# ------------------------------------------------------------------------------
+# Withdrawn SRAM shape
+# ------------------------------------------------------------------------------
+
+# The flow adds its DEF and GDS to this list. A file that is missing fails.
+WITHDRAWN_CHECK_FILES += flow/memory_list.mk $(SYNTH_DIR)/$(TOP).v
+
+check-withdrawn:
+	tclsh scripts/check_withdrawn.tcl $(WITHDRAWN_CHECK_FILES)
+
+# Each bad case must fail on its own, and the good cases must pass.
+WITHDRAWN_CASES := $(BUILD)/withdrawn-cases
+
+check-withdrawn-selftest:
+	rm -rf $(WITHDRAWN_CASES)
+	mkdir -p $(WITHDRAWN_CASES)
+	$${PYTHON_EXE:-python3} tests/cases/withdrawn_gds.py $(WITHDRAWN_CASES)
+	for bad in tests/cases/withdrawn_bad.v tests/cases/withdrawn_bad.def $(WITHDRAWN_CASES)/withdrawn_bad.gds; do \
+	    result=$$(tclsh scripts/check_withdrawn.tcl $$bad); status=$$?; echo "$$result"; \
+	    if [ $$status -ne 1 ] || ! grep -q '^FOUND' <<< "$$result"; then echo "selftest: $$bad not caught"; exit 1; fi; \
+	done
+	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_good.v tests/cases/withdrawn_good.def \
+	    $(WITHDRAWN_CASES)/withdrawn_good.gds
