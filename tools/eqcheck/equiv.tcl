@@ -1,0 +1,127 @@
+#!/usr/bin/env tclsh
+# ==============================================================================
+# equiv.tcl -- prove an lpd netlist equal to its RTL
+# ==============================================================================
+
+set top $env(TOP)
+set netlist [file normalize $env(NETLIST)]
+set template [file join [file dirname [file normalize [info script]]] job.yaml.in]
+
+# Scan outputs are tied low in the RTL and follow the chains in a stitched
+# netlist, so both sides lose them and the chains are left to the shift test.
+set removed scan_out
+
+proc fail {message} {
+    puts stderr "equiv: $message"
+    exit 1
+}
+
+# Exit code of a tool, with its output passed through.
+proc run {args} {
+    if {![catch {exec {*}$args >@stdout 2>@stderr} message options]} { return 0 }
+    set code [dict get $options -errorcode]
+    if {[lindex $code 0] eq "CHILDSTATUS"} { return [lindex $code 2] }
+    fail "[lindex $args 0] did not run: $message"
+}
+
+proc read_file {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc write_file {path text} {
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+if {![file isfile $netlist]} { fail "no netlist $netlist" }
+
+# ------------------------------------------------------------------------------
+# Run folder
+# ------------------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the resolved build folder with its inputs in in/.
+set folder [file join [file normalize $env(EQUIV_DIR)] [file rootname [file tail $netlist]]]
+file delete -force $folder
+file mkdir [file join $folder in]
+
+# ------------------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------------------
+
+set options {}
+foreach library $env(SYNTH_LIBS) { lappend options --lib $library }
+foreach include $env(RTL_INCLUDES) { lappend options -I $include }
+foreach define $env(RTL_DEFINES) { lappend options -D $define }
+set status [run gatesyn ref --top $top {*}$options --remove-port $removed \
+    --findings $folder/in/ref.findings -o $folder/in/ref.v {*}$env(RTL_FILES)]
+if {$status} { fail "gatesyn ref exited with $status" }
+
+# An x in the RTL lets synthesis pick either value, which only dont_care allows.
+set golden_x free
+foreach line [split [read_file $folder/in/ref.findings] \n] {
+    if {[lindex $line 0] in {x undriven full_case parallel_case z}} {
+        puts "equiv: RTL finding: $line"
+        if {[lindex $line 0] ne "z"} { set golden_x dont_care }
+    }
+}
+if {$golden_x eq "dont_care"} { puts "equiv: golden_x dont_care, an x of the RTL matches any value" }
+
+# ------------------------------------------------------------------------------
+# Netlist without the scan outputs
+# ------------------------------------------------------------------------------
+
+set text [read_file $netlist]
+set header_pattern [string map [list TOP $top] {\mmodule\s+TOP\s*\(([^;]*)\)\s*;}]
+if {![regexp -indices $header_pattern $text header ports]} { fail "no module $top in $netlist" }
+set end [string first endmodule $text [lindex $header 1]]
+if {$end < 0} { fail "module $top in $netlist has no end" }
+set port_list [string range $text {*}$ports]
+set body [string range $text [expr {[lindex $header 1] + 1}] [expr {$end - 1}]]
+
+# Netlist writers of the flow declare ports in the body, not in the header.
+set names [lmap name [split $port_list ,] { string trim $name }]
+if {$removed ni $names} { fail "no port $removed in the header of $top" }
+set port_list [join [lsearch -all -inline -not -exact $names $removed] ", "]
+set declaration [string map [list PORT $removed] {\moutput\s+((?:\[[^\]]*\]\s*)?)PORT\s*;}]
+if {[regsub $declaration $body "wire \\1$removed;" body] != 1} {
+    fail "no single output declaration of $removed in $top"
+}
+set copy "[string range $text 0 [expr {[lindex $header 0] - 1}]]module ${top}($port_list);$body[string range $text $end end]"
+write_file $folder/in/net.v $copy
+
+# ------------------------------------------------------------------------------
+# Job
+# ------------------------------------------------------------------------------
+
+set hints {}
+if {[file isdirectory $env(STAGES)]} {
+    file copy [file normalize $env(STAGES)] $folder/in/stages
+    set hints 'in/stages'
+} else {
+    puts "equiv: no synthesis stages in $env(STAGES), the search runs without hints"
+}
+
+set liberty [join [lmap library $env(SYNTH_LIBS) { string cat ' $library ' }] ", "]
+set job [string map [list @TOP@ $top @LIBERTY@ $liberty @GOLDEN_X@ $golden_x @HINTS@ $hints \
+    @THREADS@ $env(EQUIV_THREADS) @BUDGET@ $env(EQUIV_BUDGET)] [read_file $template]]
+write_file $folder/job.yaml $job
+
+# ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+cd $folder
+set status [run eqcheck --config job.yaml]
+set meanings {0 equivalent 1 "not equivalent" 2 "no answer" 3 "netlist refused"
+    4 "job, library or reference refused" 5 "could not run"}
+set meaning [expr {[dict exists $meanings $status] ? [dict get $meanings $status] : "ended abnormally"}]
+if {$status} {
+    puts "equiv: FAIL, $netlist: $meaning (exit $status), see $folder"
+    exit 1
+}
+puts "equiv: PASS, $netlist is equivalent to the RTL of $top"
