@@ -1,0 +1,297 @@
+=======================================
+Phyllite-LPD predecode engine datasheet
+=======================================
+
+Phyllite-LPD is the x86 instruction-length predecode engine of one server
+core's decoupled front end. The L1 instruction cache fill buffer on the west
+side sends 64-byte lines with up to four entry offsets. The engine
+length-decodes every byte offset of the line in parallel, resolves a start
+vector for each entry and writes the four 64-bit vectors into a store of 1,024
+slots. The fetch unit on the east side sends a slot and a branch-target offset
+in any cycle, and the engine answers four cycles later with the start vector
+from the target and a hit bit. There is one engine per core.
+
+The block is one flat level, ``lpd``, of about 80,000 instances and sixteen
+``fakeram_256x64`` macros on ASAP7, closed at 1.1 GHz at the slow corner. What
+is seen at the ports, cycle by cycle, is given in the *Phyllite-LPD interface
+specification*. This datasheet gives the implementation: stages, sizes,
+floorplan, clocking and budgets.
+
+1. Level, clocks and modes
+==========================
+
+The names below are fixed and used alike by the RTL, the constraints and the
+sign-off configuration.
+
+==========================  ================  ==========================================
+Item                        Name              Value
+==========================  ================  ==========================================
+Level and top module        ``lpd``           one flat level
+Clock port                  ``clk``           north edge
+Functional clock            ``core_clk``      909 ps, mode ``func``
+Scan shift clock            ``scan_clk``      10 ns on ``clk``, mode ``shift``
+Reset                       ``rst_n``         active low, synchronous, north edge
+Port prefixes               four              ``fill_``, ``lookup_``, ``response_``, ``scan_``
+==========================  ================  ==========================================
+
+The targets are set at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, and hold is also checked at the fast corner. The uncertainty is
+27 ps for setup and 8 ps for hold. There are no asynchronous domains. Mode
+``func`` holds ``scan_enable`` at 0 and mode ``shift`` holds it at 1.
+
+2. Memories
+===========
+
+The release withdrew the single-port ``fakeram_256x128``. The store uses
+sixteen ``fakeram_256x64`` macros (256 words of 64 bits, 16.72 by 42.0 um)
+arranged as four line banks of four macros. Macro v of a bank holds the vector
+of entry v, and the row is ``slot[9:2]``. The flow's memory list is generated
+from the installed kit at setup with the withdrawn shape removed, and a
+project check fails if that shape appears in any netlist, DEF or GDS.
+
+Every memory of the RTL goes through the wrapper ``lpd_sram``, which holds the
+macro and its clock gate. Its chip enable and write enable are forced low
+while ``scan_enable`` is high, so that shifting can never write the store. The
+kit's behavioural model of the macro ORs the write data into the row, which
+can neither clear the store nor refill a slot. The project's own model, in
+which a write replaces the row, is used for every simulation of RTL and
+netlists. The kit has only a typical Liberty view of the macro (218 ps from
+clock to output, 50 ps setup and hold), so every slow and fast figure for the
+macros is an estimate.
+
+3. Fill path
+============
+
+The fill path is a fixed pipeline with no stall. Admission control happens at
+the pin, because every accepted line owns a write-queue entry from the edge
+after its acceptance. The stages at 64 offsets per cycle are listed below,
+counted from the edge a that registers the beat.
+
+=======  =============  ===============================================================
+Stage    Edge           Work
+=======  =============  ===============================================================
+F0       a              beat registered at the west pins, configuration applied
+F1       a+1            queue entry allocated, line bytes registered beside the decoders
+F2       a+2            byte classes, prefix run and one body decode for each start byte
+F3       a+3            body picked for each offset, immediates, length and flags
+F4       a+4            chain part A (local chains inside each 16-byte segment)
+F5       a+5            chain part B (four start vectors and spills)
+F6       a+6            transfer across the block into the line's queue entry
+W1       a+7 or later   entry chosen for the write, registered beside the macros
+commit   W1 + 1         bank's macros written, entry freed, acknowledge registered
+=======  =============  ===============================================================
+
+The size parameter ``OFFSETS_PER_CYCLE`` in the package ``lpd_pkg`` takes 32
+or 64, the divisors of 64 within the accepted range. At 32 the line stays in
+F0 for two cycles, 32 decoders take offsets 0 to 31 and then 32 to 63, and F3
+collects both halves one cycle later, so the line rate halves.
+
+4. Length decoder
+=================
+
+Each decoder reads the 15-byte window from its offset and decodes legacy
+prefixes, REX, VEX (C4, C5), EVEX (62), the opcode maps, ModRM, SIB, and the
+displacement and immediate sizes under the line's mode. The rules and tables
+are in the interface specification, section 8. F1 registers the line's bytes
+beside the decoders (at 32 offsets after the half-select multiplexer), which
+costs fewer flops than registering their classes. F2 computes each byte's
+classes once (as a prefix, an opcode of each map, a ModRM with 16- or 32-bit
+addressing and the SIB byte after it, a VEX or EVEX lead byte), the prefix
+run's summary and one body decode for each start byte. F3 picks each offset's
+run length and body, adds the immediates that depend on the operand and
+address size, and registers the length with the bad and unknown flags.
+
+The decode is split over three stages because a stage holds about 22 LVT gate
+levels at the slow corner, and because the line fans out from the west pins to
+overlapping windows across the full height of the decode array. SLVT cannot
+close a deeper stage, because the decode cones are about a third of all cells.
+
+5. Start-chain resolver
+=======================
+
+A serial walk from an entry is 64 steps deep, so the resolver works in two
+stages. In F4 each 16-byte segment computes, for each of its 16 possible first
+starts, the start bits inside the segment and the exit into the next segment
+or the stop. In F5 each entry walks the four segments with one 16-way
+selection each. An instruction is at most 15 bytes long, so a chain never
+skips a segment. Decoding from a given start is unique, so every chain that
+contains a target agrees with every other from the target upward. The pick of
+the lookup path relies on this.
+
+6. Write queue and vector store
+===============================
+
+The write queue has 20 entries shared by the four banks and lies in the strip
+south of the macro array, next to the lookup's first stages. An entry is
+allocated at F1 and holds its slot, its four vectors and spills and its state
+until the commit. It is pending from allocation until it is chosen, and
+chosen from the W1 edge until its commit. One entry is committed per cycle.
+
+The write is chosen a cycle ahead, in the cycle in which the next read's
+lookup sits in L0. The choice is the oldest pending entry with its vectors
+ready, no older pending entry of the same bank, and a bank that the lookup
+does not take. Writes to one bank therefore keep their acceptance order (write
+over write), because W1 to commit is one stage in order.
+
+A fill is in flight from the edge that registers its beat at F0 until its
+commit edge. The lookup in L0 is matched against F0 and every allocated entry,
+and the result is registered with it in L1. A lookup that matches, or that
+meets a clear enable or the store sweep, will miss, so it gives up its bank
+and the write may take it. Any other lookup takes its bank (read over write).
+
+The queue depth follows from the line rate. At one line per cycle a line holds
+its entry for seven cycles (F1 to commit). When lookups and lines swap banks,
+the lines of the new lookup bank that are still pending (at most six) are held,
+and six write cycles pass with no line ready, so six more entries are taken
+for as long as such phases last. At the next swap the held lines are written
+first while the lines of the new bank wait. Seven, six and six, with one for
+the line in F0, give 20 entries.
+
+7. Lookup path
+==============
+
+The lookup path has a fixed latency of four cycles, one less than the five
+allowed. The stages are listed below, counted from the edge e that registers
+the request.
+
+=======  =======  =========================================================
+Stage    Edge     Wo  rk
+=======  =======  =========================================================
+L0       e        request registered at the east pins
+L1       e+1      in-flight, enable and sweep status registered; bank and
+                  row to the macros
+read     e+2      the bank's four macros read (218 ps after the edge,
+                  typical view)
+L3       e+3      each lane registers its 64-bit word after the bank
+                  multiplexer
+L4       e+4      pick, mask and hit registered at the east pins
+=======  =======  =========================================================
+
+The pick takes the lowest-numbered vector whose bit at the target is set. All
+such vectors agree from the target upward, so this gives the vector from the
+nearest entry at or below the target among those that contain it.
+
+8. Reset and initialization
+===========================
+
+The reset is one synchronous domain. The pin of ``rst_n`` feeds the next
+state of the port registers ``fill_ready``, ``fill_ack_valid`` and
+``response_valid`` and of the valid bits of F0 and L0 directly. The rest of
+the logic takes the reset from a two-stage distribution pipeline, and every
+clock gate is enabled while its reset is asserted, because a synchronous reset
+cannot act on a register whose clock is stopped. The minimum reset length is
+4 cycles. It covers the distribution, the clock gates' latch and the three
+lookup stages after L0, whose valid bits have no reset and are flushed
+because L0 is held invalid. After reset the store is swept with zeros, which
+takes 256 cycles.
+
+9. Clocking, clock gating and scan
+==================================
+
+One clock tree drives every register and all sixteen macros from the north
+edge. The macros hang on the register tree. The targets are at most 380 ps of
+insertion and 60 ps of skew at the slow corner, measured over every register
+and macro clock pin by a project script. The plan aims at 330 ps and 45 ps.
+The L1 and fetch trees are built to the same insertion, so neither port path
+carries a skew allowance.
+
+Each pipeline stage within each 16-byte segment, each queue entry, the
+configuration registers and each macro have a clock gate with a test enable
+through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
+height of the core. Every flop is a scan flop on one of sixteen chains of
+equal length, stitched by placement after the first global placement. The
+scan ports stand in the RTL with their outputs tied low until the flow
+stitches them. The equivalence check takes the scan outputs off both sides
+and holds ``scan_enable`` at 0, so the functional logic is compared and the
+chains are tested by a shift simulation.
+
+10. Floorplan
+=============
+
+The core is a rectangle 1.5 times as tall as it is wide, with the long edges
+west and east, sized for 62% utilization of standard cells and macros at the
+floorplan. The plan's estimate of about 10,000 um2 of standard cells and
+11,236 um2 of macros gives a core near 150 by 225 um. The first synthesis
+replaces that estimate, and the outline is fixed at RTL freeze.
+
+The macros form a 4-by-4 array against the east part of the core and the
+north edge. Each column is a lane that holds vector v of banks 0 to 3 from
+north to south. The macros' pins are all on their west edge, so lanes 0 and 1
+face each other across a shared pin channel with lane 0 mirrored, and lanes 2
+and 3 likewise. Each channel is about 12 um wide and holds the bank
+multiplexers, the L3 registers, the W1 write registers and the hold buffers
+that the macros' 50 ps hold time needs. The array is then about 95 um wide
+and 175 um tall. The decode array fills the west part in byte order from north
+to south, next to the line's pins, with each 16-byte segment's chain logic
+beside its decoders. The strip south of the array holds the write queue, the
+lookup stages L0, L1 and L4 and the pick logic, with the east-edge pins beside
+them.
+
+The pins are placed by edge as listed below.
+
+=====  ======================================================  =====
+Edge   Ports                                                   Pins
+=====  ======================================================  =====
+West   ``fill_*`` and the acknowledge                          594
+East   ``lookup_*`` and ``response_*``                         83
+North  ``clk``, ``rst_n`` and ``scan_*``                       35
+=====  ======================================================  =====
+
+Signals route on M1 to M7, and M8 and M9 carry the grid.
+
+11. Power grid and IR drop
+==========================
+
+The grid has rails on M1 and M2, straps on M5 and M6 over the logic and the
+macros (whose supply pins are on M4), and a mesh on M8 and M9 with the block's
+supply pins on M9. The IR analysis feeds each rail at points on the M9 straps
+every 50 um, standing for the chip's bumps. The static drop must stay within
+3% per rail, and the plan aims below 2.5%. Each macro carries at least 0.1 mW
+plus 1.9 mW times its share of accessed cycles in the workload. The Liberty
+power of each macro is read from the power report and any shortfall is added
+in the sign-off configuration.
+
+12. Budgets
+===========
+
+The main budgets are derived below and are checked again at each stage of the
+flow.
+
+============================  ===========================================================  =============================================================
+Budget                        Target                                                       Plan
+============================  ===========================================================  =============================================================
+Register to register          909 ps less uncertainty, flop delay, setup, derate and skew  about 700 ps of logic within a region, 650 ps across the core
+Fill inputs                   365 ps input delay                                           517 ps to the pin registers
+Lookup inputs                 455 ps input delay                                           427 ps to the pin registers
+Response outputs              410 ps output delay                                          472 ps from the pin registers
+Fill ready and acknowledge    365 ps output delay                                          517 ps from the pin registers
+Lookup latency                at most 5 cycles                                             4 cycles
+Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
+Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
+SLVT share of standard cells  at most 25%                                                  below 15%, LVT as base flavour
+Static IR drop per rail       at most 3%                                                   below 2.5%
+============================  ===========================================================  =============================================================
+
+A register-to-register path at the slow corner loses about 89 ps to the scan
+flop's clock-to-output after derate, about 30 ps to setup, 13 to 33 ps to the
+clock derate and 15 to 45 ps to skew, besides the 27 ps of uncertainty. That
+leaves about 700 ps within a region and 650 ps across the core, or about 22
+LVT gate levels. A port budget is the period less the port delay and the
+uncertainty (909 - 365 - 27 = 517 ps for the fill link). Hold into the macros
+is the largest hold cost. With about 1,200 macro input pins and up to five
+buffers each at the fast corner, the channels must leave room for about 6,000
+buffers.
+
+13. Verification
+================
+
+The interface specification and a SystemVerilog reference model come first.
+The self-checking testbench is written from the specification by an engineer
+other than the RTL's author. Its workload run sends a lookup every cycle and a
+line every cycle on other banks, with phases in which they swap banks, and
+prints the figures ``lookup_latency_cycles``, ``lookups_per_kcycle``,
+``lines_per_kcycle`` and ``offsets_per_cycle``. The decode corpus is generated
+by a Tcl script that runs the system disassembler in each mode, with Intel's
+64-bit branch rule and the corrections that the corpus's own description
+lists. The write queue's ordering is model-checked in Murphi at two banks, two
+slots and three entries.
