@@ -12,6 +12,7 @@ all: final
 
 # Tool-specific recipes and flow stages
 include tools/tools.mk
+include tools/pnr.mk
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk

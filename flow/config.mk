@@ -1,0 +1,72 @@
+# ==============================================================================
+# config.mk -- lpd settings for OpenROAD-flow-scripts
+# ==============================================================================
+
+FLOW_SOURCE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME     = lpd
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(SYNTH_NETLIST)
+export SDC_FILE        = $(SYNTH_SDC)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+include $(MEMORY_LIST)
+
+export ASAP7_USE_VT    = LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS_SLOW)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS_FAST)
+
+# M8 and M9 carry the grid and need a resistance for the drop reports
+export LAYER_PARASITICS_FILE = $(FLOW_SOURCE)/layer_rc.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core sized from the netlist unless DIE_AREA and CORE_AREA are frozen
+export LPD_UTILIZATION     = 62
+export LPD_ASPECT_RATIO    = 1.5
+export LPD_CORE_MARGIN     = 2.16
+-include $(FLOW_SOURCE)/outline.mk
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_SOURCE)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SOURCE)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_SOURCE)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_SOURCE)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SOURCE)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SOURCE)/floorplan_end.tcl
+
+# Macro array: pin channels between lanes 0-1 and 2-3, backs of lanes 1-2 and
+# the banks of a lane 2.16 um apart (8 rows, 45 M4 tracks)
+export LPD_PIN_CHANNEL     = 12.0
+export LPD_LANE_GAP        = 2.16
+export LPD_BANK_GAP        = 2.16
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export LPD_SCAN_CHAINS         = 16
+export LPD_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PLACE_DENSITY_LB_ADDON  = 0.20
+export POST_GLOBAL_PLACE_TCL   = $(FLOW_SOURCE)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL   = $(FLOW_SOURCE)/place_repair.tcl

@@ -1,0 +1,131 @@
+# ==============================================================================
+# flow.mk -- layout stages of lpd
+# ==============================================================================
+
+.PHONY: floorplan place grt images layout-picture check-floorplan cts route final
+
+FLOW_BUILD     ?= $(BUILD)/flow
+SYNTH_NETLIST  ?= $(BUILD)/synth/$(TOP).v
+SYNTH_SDC      ?= $(BUILD)/synth/$(TOP).sdc
+MEMORY_LIST    ?= flow/memory_list.mk
+FLOW_THREADS   ?= 8
+LAYOUT_PICTURE ?= doc/layout.png
+
+FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/$(TOP)/base
+FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/$(TOP)/base
+FLOW_LOGS      = $(FLOW_BUILD)/logs/asap7/$(TOP)/base
+
+# The platform's list bars scan flops and clock gates. This one bars the
+# flops that have no scan twin instead, and the weak and delay cells.
+FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL*
+
+FLOW_SETTINGS  = DESIGN_CONFIG=$(abspath flow/config.mk) \
+                 WORK_HOME=$(abspath $(FLOW_BUILD)) \
+                 SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+                 SYNTH_SDC=$(abspath $(SYNTH_SDC)) \
+                 MEMORY_LIST=$(abspath $(MEMORY_LIST)) \
+                 NUM_CORES=$(FLOW_THREADS) \
+                 DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS)
+PNR            = $(ORFS) OPENROAD_EXE=$(PNR_EXE)
+VIEWER         = $(ORFS) OPENROAD_EXE=$(shell command -v openroad)
+STAGE_TIME     = env time -f '$@: elapsed %e s, peak memory %M KB'
+
+# A stage runs again only when the content of its inputs, the settings or the
+# previous stage's inputs change. Each keeps the hash of all of them beside
+# its databases.
+# $(1) stage, $(2) previous stage, $(3) input files
+define stage_changed
+@test -n "$(PNR_EXE)" || { echo "PNR_EXE is not set"; exit 1; }
+@mkdir -p $(FLOW_BUILD)
+@{ cat $(3) $(if $(2),$(FLOW_BUILD)/$(2).hash); echo "$(FLOW_SETTINGS) $(PNR_EXE)"; } \
+  | sha256sum | cut -d' ' -f1 > $(FLOW_BUILD)/$(1).hash.new
+@if cmp -s $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; then \
+  echo "$(1): inputs unchanged"; rm $(FLOW_BUILD)/$(1).hash.new; \
+else \
+  rm -f $(FLOW_BUILD)/$(1).hash; \
+fi
+endef
+
+# $(1) stage
+define stage_done
+@if [ -f $(FLOW_BUILD)/$(1).hash.new ]; then mv $(FLOW_BUILD)/$(1).hash.new $(FLOW_BUILD)/$(1).hash; fi
+endef
+
+STAGE_TODO     = test -f $(FLOW_BUILD)/$@.hash.new
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(MEMORY_LIST) flow/config.mk \
+                   $(wildcard flow/outline.mk) flow/layer_rc.tcl flow/outline.tcl \
+                   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
+                   flow/pdn.tcl flow/floorplan_end.tcl
+
+floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC)
+	$(call stage_changed,floorplan,,$(FLOORPLAN_INPUTS))
+	@if $(STAGE_TODO); then \
+	  mkdir -p $(FLOW_RESULTS) && \
+	  cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && \
+	  cp $(SYNTH_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
+	  $(PNR) do-1_synth do-floorplan; \
+	fi
+	$(call stage_done,floorplan)
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+place: floorplan
+	$(call stage_changed,place,floorplan,flow/scan_stitch.tcl flow/place_repair.tcl)
+	@if $(STAGE_TODO); then $(PNR) do-place; fi
+	$(call stage_done,place)
+
+# Global route of the placed design, for the congestion map only
+grt: place
+	$(call stage_changed,grt,place,flow/grt.tcl)
+	@if $(STAGE_TODO); then \
+	  $(STAGE_TIME) $(PNR) run RUN_SCRIPT=$(abspath flow/grt.tcl) RUN_LOG_NAME_STEM=3_grt; \
+	fi
+	$(call stage_done,grt)
+
+images: grt
+	$(call stage_changed,images,grt,flow/images.tcl)
+	@if $(STAGE_TODO); then \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) run RUN_SCRIPT=$(abspath flow/images.tcl) \
+	    RUN_LOG_NAME_STEM=3_images; \
+	fi
+	$(call stage_done,images)
+
+layout-picture: images
+	cp $(FLOW_REPORTS)/placed.png $(LAYOUT_PICTURE)
+
+WITHDRAWN_CHECK_FILES += $(FLOW_RESULTS)/3_place.def
+
+CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+CHECK_PLACED_DEF    ?= $(FLOW_RESULTS)/3_place.def
+CHECK               = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl)
+
+check-floorplan: place
+	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan CHECK_DEF=$(abspath $(CHECK_FLOORPLAN_DEF))
+	$(CHECK) RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=placed CHECK_DEF=$(abspath $(CHECK_PLACED_DEF))
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+cts: place
+	$(call stage_changed,cts,place,)
+	@if $(STAGE_TODO); then $(PNR) do-cts; fi
+	$(call stage_done,cts)
+
+route: cts
+	$(call stage_changed,route,cts,)
+	@if $(STAGE_TODO); then $(PNR) do-route; fi
+	$(call stage_done,route)
+
+final: route
+	$(call stage_changed,final,route,)
+	@if $(STAGE_TODO); then $(PNR) do-final; fi
+	$(call stage_done,final)
