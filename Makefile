@@ -14,6 +14,7 @@ all: final
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
 
