@@ -1,0 +1,65 @@
+# ==============================================================================
+# sim.mk -- scan shift and four-state reset simulations of the netlist
+# ==============================================================================
+
+.PHONY: scan-sim xprop-sim
+
+SIM_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
+SCAN_NETLIST ?= $(SIM_NETLIST)
+SCAN_REPORT  ?= $(FLOW_REPORTS)/scan_chains.rpt
+SCAN_CHAINS  ?= 16
+SCAN_DIR     ?= $(BUILD)/scan
+XPROP_DIR    ?= $(BUILD)/xprop
+SIM_THREADS  ?= 2
+SIM_SEED     ?= 1
+
+# ------------------------------------------------------------------------------
+# Cell models
+# ------------------------------------------------------------------------------
+
+# The kit ships behavioural models for its RVT cells only. The LVT and SLVT
+# cells have the same functions, so each flavour gets a renamed copy, with its
+# own names for the shared primitives.
+SIM_KIT_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_KIT_FILES  := $(wildcard $(SIM_KIT_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(SIM_KIT_DIR)/empty.v
+SIM_MODELS_DIR := $(BUILD)/gate-models
+SIM_MODELS     := $(SIM_MODELS_DIR)/cells_L.v $(SIM_MODELS_DIR)/cells_SL.v
+SIM_MACROS     := sim/fakeram_256x64.sv
+
+$(SIM_MODELS_DIR)/cells_%.v: $(SIM_KIT_FILES)
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$^)" || { echo "sim: no cell models in $(SIM_KIT_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' > $@
+
+# The netlist runs from X with zero delays, so timing checks are off. poppy
+# samples every flop before any flop output changes, also where clock buffer
+# depths differ (seen with a skew of 12 buffers, on which Icarus raced), so the
+# flop models get no unit delay. Another simulator may need one.
+POPPY_NETLIST = nice poppy sim -nospecify --threads $(SIM_THREADS) --timescale 1ns/10ps --seed $(SIM_SEED)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+scan-sim: $(SIM_MODELS)
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST)"; exit 1; }
+	@test -f $(SCAN_REPORT) || { echo "scan-sim: no chain report $(SCAN_REPORT)"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/scan_chains.tcl -netlist $(SCAN_NETLIST) -report $(SCAN_REPORT) \
+	  -chains $(SCAN_CHAINS) -out $(SCAN_DIR)
+	set -o pipefail; \
+	$(POPPY_NETLIST) -I $(SCAN_DIR) $(SIM_MODELS) $(SCAN_NETLIST) $(SIM_MACROS) \
+	  tests/scan/scan_tb.sv --top scan_tb 2>&1 | tee $(SCAN_DIR)/scan_sim.log
+	grep -q '^scan shift: .* no errors$$' $(SCAN_DIR)/scan_sim.log
+
+# ------------------------------------------------------------------------------
+# Four-state reset
+# ------------------------------------------------------------------------------
+
+xprop-sim: $(SIM_MODELS)
+	@test -f $(SIM_NETLIST) || { echo "xprop-sim: no netlist $(SIM_NETLIST)"; exit 1; }
+	mkdir -p $(XPROP_DIR)
+	set -o pipefail; \
+	$(POPPY_NETLIST) $(SIM_MODELS) $(SIM_NETLIST) $(SIM_MACROS) \
+	  tests/xprop/xprop_tb.sv --top xprop_tb 2>&1 | tee $(XPROP_DIR)/xprop_sim.log
+	grep -q '^four-state reset: no unknown control output$$' $(XPROP_DIR)/xprop_sim.log
