@@ -21,22 +21,62 @@
     "rtl/lpd.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lpd_tb",
-    "files": ["tb/lpd_model_pkg.sv", "tb/lpd_scoreboard_pkg.sv", "tb/lpd_tb.sv"],
+    "files": [
+      "tb/lpd_model_pkg.sv",
+      "tb/lpd_scoreboard_pkg.sv",
+      "tb/lpd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=corpus",
+      "+test=random",
+      "+test=refill",
+      "+test=sweep",
+      "+test=reset_full",
+      "+test=reset_ports",
+      "+test=hazards",
+      "+test=backpressure",
+      "+test=queue_cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lpd_model_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
