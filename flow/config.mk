@@ -70,3 +70,50 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.20
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_SOURCE)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SOURCE)/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# One tree from the north pin over every register and macro gate. The
+# router's own limits on skew and slew come in through PNR_CTS_ARGS, and
+# the trunk's spacing rule is assigned in post_cts.tcl.
+export LPD_CLOCK_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                 -buf_list {$(LPD_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+                                 $(PNR_CTS_ARGS)
+export PRE_CTS_TCL             = $(FLOW_SOURCE)/cts.tcl
+export POST_CTS_TCL            = $(FLOW_SOURCE)/post_cts.tcl
+
+# The port delays count from the registers' mean clock arrival, so the
+# constraints are read again once the tree stands and timing is repaired
+# there instead.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export LPD_SDC_FILE            = $(SYNTH_SDC)
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_CLK_ROUTING_LAYER   = M5
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SOURCE)/route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SOURCE)/grt_end.tcl
+export POST_FILLCELL_TCL       = $(FLOW_SOURCE)/route_end.tcl
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+# M8 and M9 get their resistance from layer_rc.tcl in every stage, so the
+# final drop analysis runs (PSM-0021) without a hook of its own.
+export POST_FINAL_REPORT_TCL   = $(FLOW_SOURCE)/final.tcl
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold repair on extracted wires keeps the 10 ps of the earlier repairs.
+# Sign-off read the routed fill-port hold 1.2 ps worse than the flow did.
+export ECO_HOLD_MARGIN         = 10

@@ -2,7 +2,7 @@
 # flow.mk -- layout stages of lpd
 # ==============================================================================
 
-.PHONY: floorplan place grt images layout-picture check-floorplan cts route final
+.PHONY: floorplan place grt images layout-picture check-floorplan cts route final eco
 
 FLOW_BUILD     ?= $(BUILD)/flow
 SYNTH_NETLIST  ?= $(BUILD)/synth/$(TOP).v
@@ -112,20 +112,86 @@ check-floorplan: place
 	$(CHECK) RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=placed CHECK_DEF=$(abspath $(CHECK_PLACED_DEF))
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree
 # ------------------------------------------------------------------------------
 
+# Wall time and peak memory of a whole stage, beside its logs
+STAGE_CLOCK    = env time -o $(FLOW_LOGS)/$@.time -f '$@: elapsed %e s, peak memory %M KB'
+
+CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl tools/pnr.mk
+
 cts: place
-	$(call stage_changed,cts,place,)
-	@if $(STAGE_TODO); then $(PNR) do-cts; fi
+	$(call stage_changed,cts,place,$(CTS_INPUTS))
+	@if $(STAGE_TODO); then $(STAGE_CLOCK) $(PNR) $(PNR_SETTINGS) do-cts; fi
 	$(call stage_done,cts)
+	@cat $(FLOW_REPORTS)/4_cts_summary.rpt $(FLOW_LOGS)/cts.time
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_INPUTS   = flow/route.tcl flow/grt_end.tcl flow/route_end.tcl flow/stage_report.tcl
 
 route: cts
-	$(call stage_changed,route,cts,)
-	@if $(STAGE_TODO); then $(PNR) do-route; fi
+	$(call stage_changed,route,cts,$(ROUTE_INPUTS))
+	@if $(STAGE_TODO); then $(STAGE_CLOCK) $(PNR) $(PNR_SETTINGS) do-route; fi
 	$(call stage_done,route)
+	@cat $(FLOW_REPORTS)/5_1_grt_summary.rpt $(FLOW_REPORTS)/5_route_summary.rpt $(FLOW_LOGS)/route.time
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+FINAL_INPUTS   = flow/final.tcl flow/routed_image.tcl flow/stage_report.tcl
+FINAL_DIR      = $(FLOW_BUILD)/final
+
+# Copies one variant's final views into FINAL_DIR and draws the picture.
+# The merged GDS leaves fakeram_256x64 empty, because the kit ships no
+# layout of it (GDS_ALLOW_EMPTY).
+# $(1) results folder, $(2) flow variant
+define publish_final
+rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR) && \
+for view in odb def gds v spef sdc; do cp $(1)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view || exit 1; done && \
+QT_QPA_PLATFORM=offscreen $(VIEWER) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
+  RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(abspath $(FINAL_DIR))/$(TOP).png
+endef
 
 final: route
-	$(call stage_changed,final,route,)
-	@if $(STAGE_TODO); then $(PNR) do-final; fi
+	$(call stage_changed,final,route,$(FINAL_INPUTS))
+	@if $(STAGE_TODO); then \
+	  $(STAGE_CLOCK) $(PNR) $(PNR_SETTINGS) do-final && \
+	  $(ORFS) do-gds && \
+	  $(call publish_final,$(FLOW_RESULTS),base); \
+	fi
 	$(call stage_done,final)
+	@cat $(FLOW_REPORTS)/6_final_summary.rpt $(FLOW_LOGS)/final.time
+
+WITHDRAWN_CHECK_FILES += $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold repair on the routed database as its own flow variant. Its final
+# report and GDS then replace the views in FINAL_DIR.
+ECO_INPUTS     = flow/eco.tcl $(FINAL_INPUTS)
+ECO_RESULTS    = $(FLOW_BUILD)/results/asap7/$(TOP)/eco
+ECO_REPORTS    = $(FLOW_BUILD)/reports/asap7/$(TOP)/eco
+ECO_LOGS       = $(FLOW_BUILD)/logs/asap7/$(TOP)/eco
+
+eco: final
+	$(call stage_changed,eco,final,$(ECO_INPUTS))
+	@if $(STAGE_TODO); then \
+	  rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
+	  mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS) && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	  env time -o $(ECO_LOGS)/eco.time -f 'eco: elapsed %e s, peak memory %M KB' \
+	    $(PNR) $(PNR_SETTINGS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(PNR) $(PNR_SETTINGS) FLOW_VARIANT=eco do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco do-gds && \
+	  $(call publish_final,$(ECO_RESULTS),eco); \
+	fi
+	$(call stage_done,eco)
+	@cat $(ECO_REPORTS)/6_final_summary.rpt $(ECO_LOGS)/eco.time

@@ -1,0 +1,98 @@
+# ==============================================================================
+# eco.tcl -- hold repair on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+set spef $::env(RESULTS_DIR)/6_0_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+
+# Port budgets against the registers' mean arrival on the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(LPD_SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name] } {
+    continue
+  }
+  if { [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, resized or moved cell is routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 980 "ECO routes [dict size $touched] nets again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+set file [open $::env(REPORTS_DIR)/6_eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+if { $violations > 0 } {
+  utl::error FLW 981 "$violations router violations after the ECO"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and database
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
