@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 BUILD      := build
 TOP        := lpd
 
-.PHONY: all synth place route final signoff ci checks model clean
+.PHONY: all signoff ci ci-function ci-sources ci-layout check-flow clean
 
 all: final
 
@@ -17,6 +17,53 @@ include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF        = signoff run signoff/$(TOP).toml
+PENDING        = signoff/pending
+FLOW_SUMMARIES = $(FLOW_REPORTS)/5_route_summary.rpt $(FLOW_REPORTS)/6_final_summary.rpt
+
+ci: ci-function ci-sources ci-layout
+
+# Lock, sources, testbench, coverage and mutants
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-function
+
+# Corpus, memory list and the withdrawn-shape check's own cases
+ci-sources:
+	tclsh tests/cases/gen_corpus.tcl -check $(BUILD)/corpus-check
+	$(MAKE) check-memory-list check-withdrawn-selftest
+
+# Full-size flow through detailed routing, its checks, early sign-off on the
+# placed layout and equivalence of the final netlist
+ci-layout:
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) check-floorplan check-withdrawn check-flow
+	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
+	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
+
+check-flow:
+	tclsh scripts/check_flow.tcl $(FINAL_DIR)/$(TOP).def $(PENDING) $(FLOW_SUMMARIES)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Rebuilds the level from the sources and runs the sign-off command and the
+# project's own layout checks. Its misses stand in signoff/pending.
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) check-floorplan check-withdrawn check-flow
+	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
+	$(MAKE) scan-sim xprop-sim
+	tclsh scripts/check_slvt.tcl $(FINAL_DIR)/$(TOP).def
+	$(MAKE) clock-check
+	$(SIGNOFF) -j 4
 
 clean:
 	rm -rf $(BUILD)/*

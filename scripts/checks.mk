@@ -2,7 +2,7 @@
 # checks.mk -- memory list and withdrawn-shape checks
 # ==============================================================================
 
-.PHONY: memory-list check-memory-list check-withdrawn check-withdrawn-selftest
+.PHONY: memory-list check-memory-list check-withdrawn check-withdrawn-selftest clock-check
 
 # ------------------------------------------------------------------------------
 # Memory list
@@ -41,3 +41,18 @@ check-withdrawn-selftest:
 	done
 	tclsh scripts/check_withdrawn.tcl tests/cases/withdrawn_good.v tests/cases/withdrawn_good.def \
 	    $(WITHDRAWN_CASES)/withdrawn_good.gds
+
+# ------------------------------------------------------------------------------
+# Clock tree on the final layout
+# ------------------------------------------------------------------------------
+
+CLOCK_CHECKS := func-slow func-fast shift-slow shift-fast
+
+clock-check: $(addprefix clock-check-,$(CLOCK_CHECKS))
+
+clock-check-%:
+	$(PNR) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+	  RUN_LOG_NAME_STEM=check_clock_tree_$* \
+	  CHECK_DEF=$(abspath $(FINAL_DIR))/$(TOP).def CHECK_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc)

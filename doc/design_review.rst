@@ -1,0 +1,67 @@
+=========================================
+Phyllite-LPD design review of the plan
+=========================================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, and reviewed again later in the same way. Each finding below gives its
+failing case, its severity, the fix or the reason for none, and the testbench
+run or layout run that covers it. Run names are the testbench's ``+test=``
+values, described in the testbench's own notes.
+
+1. Findings of the first review
+===============================
+
+The findings of the first review are listed below.
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+DR-1   serious   The kit's macro model ORs the write data, so    The project's own macro model, in which a write     ``refill``
+                 after the sweep every row stays unknown and a   replaces the row, for every RTL and netlist
+                 refill with disjoint vectors hits on an old     simulation
+                 bit
+DR-2   serious   Lookups during the store sweep were defined     A lookup during the sweep gets a response with the  ``sweep``
+                 twice, and one could read a bank that the       hit clear and reads no macro, and the sweep owns
+                 sweep was writing                               every bank
+DR-3   serious   A reset could not reach registers behind        Every clock gate is enabled while its reset is      ``reset_full``
+                 closed clock gates, so queued lines were        asserted, and the minimum reset length counts the
+                 written after reset                             gate's latch
+DR-4   moderate  ``fill_ready`` registered before the reset was  ``rst_n`` from the pin feeds the next state of      ``reset_ports``
+                 seen accepted a beat at the first reset edge    ``fill_ready``, ``fill_ack_valid``,
+                 and lost it                                     ``response_valid`` and the F0 and L0 valid bits
+DR-5   moderate  Scan outputs tied low in the RTL break          The scan ports are inserted ports with              equivalence in CI, scan
+                 equivalence after stitching                     ``scan_enable`` held at 0, and equivalence takes    shift simulation
+                                                                 the scan outputs off both sides
+DR-6   serious   The write choice re-picked the entry in W1, or  An entry is pending until chosen and chosen from    ``workload``, ``hazards``,
+                 held the next line, which halved the line rate  W1 to its commit                                    Murphi models
+DR-7   moderate  Lookups that would miss still took their bank   A lookup that will miss gives its bank up           ``hazards``, Murphi models
+                 and starved the fill they waited for
+DR-8   minor     The in-flight window started one edge after     The in-flight match includes the F0 register        ``hazards``
+                 the line was accepted
+DR-9   minor     The west pin count was 595, not 594             594 in the plan                                     floorplan check
+DR-10  serious   A stage budget of 770 ps was too generous, so   About 22 LVT gate levels a stage, the decode over   placed timing at the slow
+                 decode part B and chain part B did not fit      three stages and a separate transfer stage          corner
+DR-11  serious   The west region ran at 77% local density with   The write queue moves to the strip south of the     placement density and
+                 the write queue there                           macro array                                         congestion maps
+=====  ========  ==============================================  ==================================================  ==========================
+
+2. Findings of the second review
+================================
+
+The cases below were found later by reading the plan and the requirements.
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+DR-12  serious   With 14 queue entries, lookups and lines that   20 queue entries: seven for a line's life from F1   ``workload`` (bank swaps)
+                 swap banks at full rate hold six lines back,    to commit, six held at a swap, six behind the lost
+                 and the line rate falls to about 889 per 1,000  write cycles and one for F0
+                 cycles
+DR-13  serious   With the L0 valid bit behind the reset          The L0 valid bit takes ``rst_n`` from the pin, and  ``sweep``, ``reset_ports``
+                 distribution, a lookup sent at the first edge   the later lookup valid bits have no reset and are
+                 after reset got no response                     flushed by the minimum reset length
+DR-14  moderate  The disassembler prints WAIT and a following    The corpus generator splits 9B from a following     ``corpus``, the corpus
+                 x87 instruction as one, and splits an ignored   x87 opcode and joins prefixes printed alone to the  generator's own check
+                 REX from its instruction, so a correct decoder  next instruction
+                 would fail the corpus
+=====  ========  ==============================================  ==================================================  ==========================
