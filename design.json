@@ -52,7 +52,7 @@
       "+test=random",
       "+test=refill",
       "+test=sweep",
-      "+test=reset_full",
+      "+test=reset_full +verilator+rand+reset+2",
       "+test=reset_ports",
       "+test=hazards",
       "+test=backpressure",

@@ -115,7 +115,8 @@ queue entry.
 A commit writes the line's four vectors into its slot and registers the
 acknowledge at the same edge. ``fill_ack_valid`` is then high for one cycle
 with the slot and, for each entry k, the spill-in valid and offset of that
-entry. An entry that was not valid gives a zero vector and spill valid 0. The
+entry. An entry that was not valid gives a zero vector and spill valid 0.
+A spill offset whose valid is 0 reads 0. The
 acknowledge has no back-pressure. Acknowledges follow commit order. Lines of
 one bank commit in the order in which they completed. Lines of different banks
 may commit in any order. At most one line commits in a cycle.
@@ -279,7 +280,8 @@ from those tables. No opcode is bad because it is undefined or invalid.
    - unknown, when any byte that the length depends on lies outside the line.
      Those bytes are the prefix run and the byte after it, the escape, VEX and
      EVEX bytes, the opcode, ModRM and SIB bytes, and, in 16- and 32-bit modes,
-     the byte after C4, C5 or 62, also under an invalid map. Only window
+     the byte after C4, C5 or 62. Under an invalid map the
+     later VEX or EVEX bytes, the opcode, ModRM and SIB still count. Only window
      positions 0 to 14 are counted;
    - bad, when the run fills all 15 positions, the map is invalid, or the
      length exceeds 15;
@@ -301,7 +303,10 @@ swap banks at any edge. At a swap the lines of the new lookup bank that are
 still queued (up to six) are held, and six write cycles pass with no line
 ready, so the queue then carries about six lines more than at a steady state
 of about seven. At the next swap the held lines are released while the lines
-of the new bank are held. Twenty entries keep ``fill_ready`` high through
-such swaps, which the testbench's workload run includes. A legal but
-adversarial pattern (lookups that take a bank in every cycle while lines wait
-for it) can still fill the queue and lower ``fill_ready``.
+of the new bank are held. Twenty entries keep ``fill_ready`` high through such
+swaps, which the testbench's workload run includes, as long as the lookups do
+not name slots in flight. A lookup that misses in flight gives its bank up,
+and held lines then take commit cycles that the stream of the other bank
+needed. A legal but adversarial pattern (lookups that take a bank in every
+cycle while lines wait for it) can still fill the queue and lower
+``fill_ready``.

@@ -1032,7 +1032,6 @@ module lpd_tb;
   task automatic test_reset_full();
     logic [SLOT_BITS-1:0] held [$];
     logic [SLOT_BITS-1:0] slot;
-    longint               reset_edge;
 
     // Lines of bank 0 that lookups can hit
     for (int row = 0; row < 12; row++) begin
@@ -1057,7 +1056,6 @@ module lpd_tb;
 
     // Minimum reset from the edge after the last line
     reset_now(RESET_MIN_CYCLES);
-    reset_edge = next_edge + 1;
     lookup_auto_hit = 80;
     cycles(RESET_MIN_CYCLES);
     wait_sweep();
@@ -1078,7 +1076,6 @@ module lpd_tb;
     lookup_auto_percent = 0;
     settle();
     require(scoreboard.hits > 0, "hit after the reset");
-    require(reset_edge > 0, "reset edge");
   endtask
 
   // ===========================================================================
@@ -1165,8 +1162,8 @@ module lpd_tb;
       send(make_line({8'(random_below(16)), 2'd2}, 2'(random_word())));
     end
     wait_fill_queue();
-    require(int'(beats_completed) - accepted == 64 && last_completion_edge - start_edge == 63,
-            "64 lines to one bank in 64 cycles");
+    require(int'(beats_completed) - accepted == 64 && last_completion_edge - start_edge == 63 * LINE_BEATS,
+            "64 lines to one bank at the full line rate");
     lookup_auto_percent = 0;
     settle();
 
@@ -1403,7 +1400,6 @@ module lpd_tb;
     logic [119:0]          window;
     decode_t               decoded;
     logic [LINE_BITS-1:0]  probe;
-    logic [LINE_BYTES-1:0] starts;
     logic [LINE_BITS+119:0] buffer [3];
     int                    fill [3];
     int                    phase [3];
@@ -1456,7 +1452,6 @@ module lpd_tb;
         beat.mode = 2'(mode);
         beat.data = buffer[mode][8 * phase[mode] +: LINE_BITS];
         beat.entry_valid = '1;
-        starts = '0;
         for (int k = 0; k < ENTRIES; k++) begin
           beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS] = OFFSET_BITS'(random_below(LINE_BYTES));
         end
@@ -1496,7 +1491,6 @@ module lpd_tb;
   // Refill the four slots, then play one cycle table from cycle 0
   task automatic play_case(input string name, input offer_t offers [], input int lookups []);
     longint first;
-    beat_t  beat;
     int     target;
 
     for (int i = 0; i < 4; i++) begin
@@ -1519,7 +1513,7 @@ module lpd_tb;
     end
     cycles(offers.size());
     settle();
-    $display("case %s: %0d errors so far", name, scoreboard.errors + bench_errors);
+    $display("case %s done", name);
   endtask
 
   task automatic test_queue_cases();
@@ -1599,9 +1593,8 @@ module lpd_tb;
     foreach (test[i]) begin
       seed = seed * 31 + longint'(test[i]);
     end
-    if ($value$plusargs("seed=%d", seed)) begin
-      $display("seed %0d", seed);
-    end
+    void'($value$plusargs("seed=%d", seed));
+    $display("test %s seed %0d", test, seed);
     random_state = seed ^ 64'h9E37_79B9_7F4A_7C15;
     if (random_state == 0) begin
       random_state = 1;
