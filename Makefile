@@ -8,7 +8,7 @@ TOP        := lpd
 
 .PHONY: all signoff ci ci-function ci-sources ci-layout check-flow clean
 
-all: final
+all: eco
 
 # Tool-specific recipes and flow stages
 include tools/tools.mk
@@ -24,7 +24,8 @@ include scripts/checks.mk
 
 SIGNOFF        = signoff run signoff/$(TOP).toml
 PENDING        = signoff/pending
-FLOW_SUMMARIES = $(FLOW_REPORTS)/5_route_summary.rpt $(FLOW_REPORTS)/6_final_summary.rpt
+# The ECO stage stops by itself on a router violation of its own.
+FLOW_SUMMARIES = $(FLOW_REPORTS)/5_route_summary.rpt $(ECO_REPORTS)/6_final_summary.rpt
 
 ci: ci-function ci-sources ci-layout
 
@@ -41,7 +42,7 @@ ci-sources:
 # placed layout and equivalence of the final netlist
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) check-floorplan check-withdrawn check-flow
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
@@ -57,7 +58,7 @@ check-flow:
 # project's own layout checks. Its misses stand in signoff/pending.
 signoff:
 	$(MAKE) synth
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) check-floorplan check-withdrawn check-flow
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) scan-sim xprop-sim

@@ -98,8 +98,8 @@ images: grt
 	fi
 	$(call stage_done,images)
 
-layout-picture: images
-	cp $(FLOW_REPORTS)/placed.png $(LAYOUT_PICTURE)
+layout-picture: eco
+	cp $(FINAL_DIR)/$(TOP).png $(LAYOUT_PICTURE)
 
 WITHDRAWN_CHECK_FILES += $(FLOW_RESULTS)/3_place.def
 
