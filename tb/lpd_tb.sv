@@ -151,6 +151,8 @@ module lpd_tb;
   // Instruction and line generation
   // ===========================================================================
 
+  localparam logic [7:0] NEAR_BRANCHES [2] = '{8'hE8, 8'hE9};
+
   localparam logic [7:0] LEGACY_PREFIXES [11] = '{
     8'hF0, 8'hF2, 8'hF3, 8'h2E, 8'h36, 8'h3E, 8'h26, 8'h64, 8'h65, 8'h66, 8'h67
   };
@@ -879,6 +881,42 @@ module lpd_tb;
         lookup_stream.push_back(aimed_request(slot, 75));
       end
       cycles(1);
+    end
+    settle();
+
+    // Near branches with a 66 prefix in 64-bit mode at every opcode offset.
+    // Their displacement stays four bytes, so one decoder that shortens it
+    // moves every later start of the chain from offset 0.
+    send_config(1'b1, 1'b0, 4'd14);
+    acknowledged.delete();
+    for (int position = 1; position + 4 < LINE_BYTES; position++) begin
+      foreach (NEAR_BRANCHES[b]) begin
+        beat_t branch_line;
+        branch_line.kind = 1'b0;
+        branch_line.slot = SLOT_BITS'(lines_sent * 379);
+        branch_line.mode = MODE_64;
+        branch_line.entry_valid = 4'b0001;
+        branch_line.entry_offset = '0;
+        for (int i = 0; i < LINE_BYTES; i++) begin
+          branch_line.data[8 * i +: 8] = 8'h90;
+        end
+        branch_line.data[8 * (position - 1) +: 8] = 8'h66;
+        branch_line.data[8 * position +: 8] = NEAR_BRANCHES[b];
+        for (int i = 1; i <= 4; i++) begin
+          branch_line.data[8 * (position + i) +: 8] = 8'(random_word());
+        end
+        send(branch_line);
+      end
+      while (fill_queue.size() > 1 || lookup_stream.size() > 8) begin
+        while (acknowledged.size() > 0) begin
+          audit(acknowledged.pop_front());
+        end
+        cycles(1);
+      end
+    end
+    settle();
+    while (acknowledged.size() > 0) begin
+      audit(acknowledged.pop_front());
     end
     settle();
     require(scoreboard.policy_lines > 0, "line under policy 1 with no entry");
