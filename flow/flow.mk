@@ -195,3 +195,29 @@ eco: final
 	fi
 	$(call stage_done,eco)
 	@cat $(ECO_REPORTS)/6_final_summary.rpt $(ECO_LOGS)/eco.time
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS_DIR      = $(FINAL_DIR)/views
+VIEWS_THREADS ?= 4
+VIEWS_SCRIPT   = $(PNR) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+                 VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
+                 VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+                 VIEWS_MODEL_SDC=$(abspath $(VIEWS_DIR))/model.sdc
+
+# Each corner's model is written in a session of its own. With several
+# corners loaded, the fast model takes the slow clock-to-output.
+views: eco
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract VIEWS_SDC=$(abspath constraints/func.sdc)
+	for corner in slow typical fast; do \
+	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner VIEWS_STEP=model VIEWS_CORNER=$$corner \
+	    VIEWS_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)' || exit 1; \
+	done
+	for view in gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
+	cp $(MEMORY_LIST) $(VIEWS_DIR)/
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_check VIEWS_STEP=check
