@@ -8,7 +8,7 @@ TOP        := lpd
 
 .PHONY: all signoff ci ci-function ci-sources ci-layout check-flow clean
 
-all: eco
+all: views
 
 # Tool-specific recipes and flow stages
 include tools/tools.mk
@@ -58,7 +58,7 @@ check-flow:
 # project's own layout checks. Its misses stand in signoff/pending.
 signoff:
 	$(MAKE) synth
-	$(MAKE) eco
+	$(MAKE) views
 	$(MAKE) check-floorplan check-withdrawn check-flow
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) scan-sim xprop-sim
