@@ -66,6 +66,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# Outline fixed at RTL freeze: 62% starting utilization, 1.5:1 tall
+
+[[goal]]
+figure = "die_area_um2"
+max = 33255                          # die 149.472 x 222.480 um
+
 # Throughput and latency, from the testbench's workload run
 
 [[goal]]
