@@ -43,7 +43,7 @@ ci-sources:
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) eco
-	$(MAKE) check-floorplan check-withdrawn check-flow
+	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 
@@ -59,7 +59,7 @@ check-flow:
 signoff:
 	$(MAKE) synth
 	$(MAKE) views
-	$(MAKE) check-floorplan check-withdrawn check-flow
+	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) scan-sim xprop-sim
 	tclsh scripts/check_slvt.tcl $(FINAL_DIR)/$(TOP).def

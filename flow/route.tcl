@@ -6,8 +6,6 @@
 # keeps to M5 to M7 under its spacing rule. M8 and M9 carry the grid.
 set_routing_layers -signal M2-M7 -clock M5-M7
 
-set ::global_route_started [clock seconds]
-
 # ------------------------------------------------------------------------------
 # Capacity reserve
 # ------------------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ==============================================================================
-# checks.mk -- memory list and withdrawn-shape checks
+# checks.mk -- memory list, withdrawn-shape and bump checks
 # ==============================================================================
 
-.PHONY: memory-list check-memory-list check-withdrawn check-withdrawn-selftest clock-check
+.PHONY: memory-list check-memory-list check-withdrawn check-withdrawn-selftest clock-check \
+        bump-sources check-bump-sources
 
 # ------------------------------------------------------------------------------
 # Memory list
@@ -56,3 +57,17 @@ clock-check-%:
 	  CHECK_DEF=$(abspath $(FINAL_DIR))/$(TOP).def CHECK_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc)
+
+# ------------------------------------------------------------------------------
+# Supply bumps for the IR analysis
+# ------------------------------------------------------------------------------
+
+# The feed points follow the M9 straps, so a grid change needs a new file.
+BUMP_SOURCES := signoff/$(TOP).bumps.toml
+BUMP_DEF     ?= $(FINAL_DIR)/$(TOP).def
+
+bump-sources:
+	tclsh scripts/bump_sources.tcl -def $(BUMP_DEF) -out $(BUMP_SOURCES)
+
+check-bump-sources:
+	tclsh scripts/bump_sources.tcl -def $(BUMP_DEF) -out $(BUMP_SOURCES) -check

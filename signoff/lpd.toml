@@ -2,7 +2,7 @@
 # lpd.toml -- sign-off configuration of the lpd level
 # ==============================================================================
 
-include = "signoff/lpd.limits.toml"
+include = ["signoff/lpd.limits.toml", "signoff/lpd.bumps.toml"]
 design  = "design.json"
 
 [vars]
@@ -40,12 +40,10 @@ reason = "the chains are stitched by placement after the first global placement"
 
 # Power and IR drop
 
-# Each rail is fed at the M9 strap nearest each of its bumps, on a 50 um
-# pitch for each rail, with the VSS grid offset by half a pitch from VDD.
+# The feed points stand for the core's bumps, as the integration notes give
+# them, and are generated from the layout.
 [power]
-mode    = "func"
-sources.VDD = [["M9", 29.06, 25.0], ["M9", 29.06, 75.0], ["M9", 29.06, 125.0], ["M9", 29.06, 175.0], ["M9", 72.26, 25.0], ["M9", 72.26, 75.0], ["M9", 72.26, 125.0], ["M9", 72.26, 175.0], ["M9", 126.26, 25.0], ["M9", 126.26, 75.0], ["M9", 126.26, 125.0], ["M9", 126.26, 175.0]]
-sources.VSS = [["M9", 4.86, 50.0], ["M9", 4.86, 100.0], ["M9", 4.86, 150.0], ["M9", 4.86, 200.0], ["M9", 48.06, 50.0], ["M9", 48.06, 100.0], ["M9", 48.06, 150.0], ["M9", 48.06, 200.0], ["M9", 102.06, 50.0], ["M9", 102.06, 100.0], ["M9", 102.06, 150.0], ["M9", 102.06, 200.0], ["M9", 145.26, 50.0], ["M9", 145.26, 100.0], ["M9", 145.26, 150.0], ["M9", 145.26, 200.0]]
+mode = "func"
 
 # Structure
 
