@@ -11,11 +11,19 @@ slots. The fetch unit on the east side sends a slot and a branch-target offset
 in any cycle, and the engine answers four cycles later with the start vector
 from the target and a hit bit. There is one engine per core.
 
-The block is one flat level, ``lpd``, of about 80,000 instances and sixteen
-``fakeram_256x64`` macros on ASAP7, closed at 1.1 GHz at the slow corner. What
-is seen at the ports, cycle by cycle, is given in the *Phyllite-LPD interface
-specification*. This datasheet gives the implementation: stages, sizes,
-floorplan, clocking and budgets.
+The block is one flat level, ``lpd``, of about 70,000 standard cells and
+sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.1 GHz at the slow
+corner. What is seen at the ports, cycle by cycle, is given in the
+*Phyllite-LPD interface specification*. This datasheet gives the
+implementation: stages, sizes, floorplan, clocking and budgets.
+
+The planned size follows from the first synthesis at 64 offsets (run R01):
+50,367 cells, of which 11,037 are flops. The clock tree, buffering, timing
+repair and hold repair add about 38%, so the placed block holds about 70,000
+standard cells, not counting tap and fill cells (69,652 in run R03). This
+replaces the requirements' early figure of about 80,000 instances. At 32
+offsets the decode array shrinks from 25,639 to 18,132 cells, and the block
+synthesizes to about 42,900 cells.
 
 1. Level, clocks and modes
 ==========================
@@ -243,13 +251,63 @@ Signals route on M1 to M7, and M8 and M9 carry the grid.
 ==========================
 
 The grid has rails on M1 and M2, straps on M5 and M6 over the logic and the
-macros (whose supply pins are on M4), and a mesh on M8 and M9 with the block's
-supply pins on M9. The IR analysis feeds each rail at points on the M9 straps
-every 50 um, standing for the chip's bumps. The static drop must stay within
-3% per rail, and the plan aims below 2.5%. Each macro carries at least 0.1 mW
-plus 1.9 mW times its share of accessed cycles in the workload. The Liberty
-power of each macro is read from the power report and any shortfall is added
-in the sign-off configuration.
+macros (whose supply pins are M4 bars), straps on M7, and a mesh on M8 and
+M9. The block's supply pins are its M9 straps. Each layer is joined only to
+the next one, because a via stack from M5 to M8 leaves M6 and M7 pads as wide
+as the M8 strap, which breaks the deck's 0.64 um width limit on M6 and its V7
+enclosure rule on M7. Each rail has one strap of each layer in every pitch,
+as listed below.
+
+======  ==========  ==========  =============  ============
+Layer   Direction   Width (um)  Pitch (um)     Joined to
+======  ==========  ==========  =============  ============
+M1, M2  rails       0.018       0.54 (2 rows)  M5 by stacks
+M5      vertical    0.12        5.4            M6
+M6      horizontal  0.288       5.4            M7
+M7      vertical    0.544       10.8           M8
+M8      horizontal  1.6         10.8           M9
+M9      vertical    1.6         10.8           bumps
+======  ==========  ==========  =============  ============
+
+The drop is analysed at the typical corner (0.7 V), where the limit of 3% is
+21 mV. The core's own grid and bumps take a share of the same limit, so the
+block keeps within half of it, 10.5 mV. The workload draws about 54 mW over
+the 31,666 um2 core, a mean of 2.4 uA per um2 at 0.7 V. A strap fed at both
+ends over a span L, carrying a current i per um along it with a resistance r
+per um, drops i r L^2 / 8 at its middle. With the kit's sheet resistances
+(1.27, 0.83, 0.46, 0.38, 0.40 and 0.36 ohm per square from M1 to M9) this
+gives the shares below.
+
+==============================  ===========================  ==========
+Part                            Span and load                Drop (mV)
+==============================  ===========================  ==========
+M1 and M2 rails                 5.4 um, 0.54 um of row       0.13
+M5 straps                       5.4 um, 5.4 um column        0.18
+M6 straps                       10.8 um, 5.4 um row          0.25
+M7 straps                       10.8 um, 10.8 um column      0.28
+M8 and M9 mesh from the pads    50 um bump pitch, 16 um pad  1.9
+==============================  ===========================  ==========
+
+The mesh term is that of a sheet of 2.4 ohm per square (one 1.6 um strap a
+layer every 10.8 um) fed from a 16 um pad and drained over a 50 by 50 um
+bump cell. The sum, about 2.8 mV, is a mean. The analysis reads more, because
+the macros draw about half the power on a third of the area and the rows at
+the north edge lie furthest from a pad. The widths are set by the deck and
+by the tracks that signals need. M7 takes 0.544 um, the widest that its width
+table allows, at the M9 pitch, so it gives up about a tenth of its tracks.
+M8 and M9 carry no signals. M5 and M6 keep their pitch of 5.4 um so that no
+row is more than 2.7 um from a strap.
+
+The IR analysis stands each bump as it is. Bumps of each rail are 50 um apart
+in x and y, with VSS offset from VDD by half a pitch in both, and each has a
+16 um square pad over the M9 straps of its rail. Every strap under a pad is
+fed at points 2 um apart along the part that the pad covers, and a pad at
+the die's edge counts for the part that lies over the die. The points are
+generated from the layout by a script, which CI runs again against the
+committed file. Each macro carries at least 0.1 mW plus 1.9 mW times its
+share of accessed cycles in the workload. The Liberty power of each macro is
+read from the power report and any shortfall is added in the sign-off
+configuration.
 
 12. Budgets
 ===========
@@ -269,7 +327,7 @@ Lookup latency                at most 5 cycles                                  
 Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
 Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
 SLVT share of standard cells  at most 25%                                                  below 15%, LVT as base flavour
-Static IR drop per rail       at most 3%                                                   below 2.5%
+Static IR drop per rail       at most 3%                                                   below 1.5%
 ============================  ===========================================================  =============================================================
 
 A register-to-register path at the slow corner loses about 89 ps to the scan
