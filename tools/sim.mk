@@ -1,8 +1,8 @@
 # ==============================================================================
-# sim.mk -- scan shift and four-state reset simulations of the netlist
+# sim.mk -- netlist simulations and extra testbench runs
 # ==============================================================================
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim sim-bench sim-offsets32 sim-write-order
 
 SIM_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
 SCAN_NETLIST ?= $(SIM_NETLIST)
@@ -63,3 +63,38 @@ xprop-sim: $(SIM_MODELS)
 	$(POPPY_NETLIST) $(SIM_MODELS) $(SIM_NETLIST) $(SIM_MACROS) \
 	  tests/xprop/xprop_tb.sv --top xprop_tb 2>&1 | tee $(XPROP_DIR)/xprop_sim.log
 	grep -q '^four-state reset: no unknown control output$$' $(XPROP_DIR)/xprop_sim.log
+
+# ------------------------------------------------------------------------------
+# Top-level testbench
+# ------------------------------------------------------------------------------
+
+# The sign-off command runs the testbench in Verilator. These targets run the
+# same runs in poppy, at the package's size, at 32 offsets per cycle, and on
+# a copy of the RTL with a planted write-order fault.
+BENCH_TOP     = $(call design_field,bench top)
+BENCH_MODELS := sim/ICGx1_ASAP7_75t_L.sv $(SIM_MACROS)
+BENCH_DIR    ?= $(BUILD)/bench
+BENCH32_DIR  ?= $(BUILD)/bench-offsets32
+ORDER_DIR    ?= $(BUILD)/bench-write-order
+ORDER_PATCH  ?= tests/bench/write_order.patch
+ORDER_RUNS   ?= workload hazards random
+
+POPPY_BENCH = nice poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --seed $(SIM_SEED) --top $(BENCH_TOP)
+
+# The reset run asks Verilator for a random start state by plusarg, and gets
+# poppy's own option for it instead.
+BENCH_REPLACE = +verilator+rand+reset+2 {--two-state=random:$(SIM_SEED) --two-state-module $(TOP)}
+
+RUN_BENCH = tclsh tests/bench/run_bench.tcl -design $(DESIGN_JSON) -sim "$(POPPY_BENCH)" \
+              -models "$(BENCH_MODELS)" -replace "$(BENCH_REPLACE)"
+
+sim-bench:
+	$(RUN_BENCH) -out $(BENCH_DIR)
+
+sim-offsets32:
+	$(RUN_BENCH) -offsets 32 -out $(BENCH32_DIR)
+
+# Passes only when every listed run fails on the write-order assertion
+sim-write-order:
+	$(RUN_BENCH) -patch $(ORDER_PATCH) -runs "$(ORDER_RUNS)" \
+	  -expect "passes the older pending line" -out $(ORDER_DIR)
