@@ -29,9 +29,11 @@ FLOW_SUMMARIES = $(FLOW_REPORTS)/5_route_summary.rpt $(ECO_REPORTS)/6_final_summ
 
 ci: ci-function ci-sources ci-layout
 
-# Lock, sources, testbench, coverage and mutants
+# Lock, sources, testbench, coverage and mutants, and the testbench at 32
+# offsets and with a planted write-order fault
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-function
+	$(MAKE) sim-offsets32 sim-write-order
 
 # Corpus, memory list and the withdrawn-shape check's own cases
 ci-sources:

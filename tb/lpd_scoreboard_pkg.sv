@@ -116,6 +116,7 @@ package lpd_scoreboard_pkg;
     longint misses_in_sweep;
     longint ready_low_cycles;
     longint excused_by_lookup;
+    longint order_checks;
     longint spills_seen;
     longint policy_lines;
     int     max_occupancy;
@@ -161,6 +162,7 @@ package lpd_scoreboard_pkg;
       misses_in_sweep = 0;
       ready_low_cycles = 0;
       excused_by_lookup = 0;
+      order_checks = 0;
       spills_seen = 0;
       policy_lines = 0;
       max_occupancy = 0;
@@ -306,9 +308,41 @@ package lpd_scoreboard_pkg;
       end
     endfunction
 
+    // Two lines of one slot can only be told apart by their spills. Where
+    // those agree too, the first is taken, and a swap shows in the store.
+    function int committed_position(input int bank, input port_sample_t ports);
+      int by_slot;
+      by_slot = -1;
+      for (int i = 0; i < bank_lines[bank].size(); i++) begin
+        if (bank_lines[bank][i].slot == ports.fill_ack_slot) begin
+          if (spills_match(bank_lines[bank][i].result, ports)) begin
+            return i;
+          end
+          if (by_slot < 0) begin
+            by_slot = i;
+          end
+        end
+      end
+      return by_slot;
+    endfunction
+
+    function logic spills_match(input line_result_t result, input port_sample_t ports);
+      if (ports.fill_ack_spill_valid !== result.spill_valid) begin
+        return 1'b0;
+      end
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (result.spill_valid[k]
+            && ports.fill_ack_spill_offset[OFFSET_BITS * k +: OFFSET_BITS] !== result.spill_offset[k]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     function void check_acknowledge(input longint at_edge, input port_sample_t ports);
       line_record_t line;
       int           bank;
+      int           position;
       int           delay;
 
       committed_before = committed_total;
@@ -324,18 +358,32 @@ package lpd_scoreboard_pkg;
         return;
       end
 
-      // Match the oldest line of the bank
+      // Line of the acknowledge among the pending lines of its bank
       bank = int'(ports.fill_ack_slot[BANK_BITS-1:0]);
       if (bank_lines[bank].size() == 0) begin
         report(at_edge, $sformatf("acknowledge of slot 0x%03h with no line of bank %0d in flight",
                                ports.fill_ack_slot, bank));
         return;
       end
-      line = bank_lines[bank].pop_front();
-      if (line.slot != ports.fill_ack_slot) begin
-        report(at_edge, $sformatf("acknowledge of slot 0x%03h, but the oldest line of bank %0d is slot 0x%03h from edge %0d",
-                               ports.fill_ack_slot, bank, line.slot, line.accept_edge));
+      position = committed_position(bank, ports);
+      if (position < 0) begin
+        report(at_edge, $sformatf("acknowledge of slot 0x%03h with no line of that slot in flight; the oldest line of bank %0d is slot 0x%03h from edge %0d",
+                               ports.fill_ack_slot, bank, bank_lines[bank][0].slot, bank_lines[bank][0].accept_edge));
+        return;
       end
+
+      // Write order within the bank
+      if (bank_lines[bank].size() > 1) begin
+        order_checks++;
+      end
+      bank_order : assert (position == 0) else begin
+        report(at_edge, $sformatf("commit of slot 0x%03h from edge %0d passes the older pending line of slot 0x%03h from edge %0d in bank %0d",
+                               ports.fill_ack_slot, bank_lines[bank][position].accept_edge,
+                               bank_lines[bank][0].slot, bank_lines[bank][0].accept_edge, bank));
+        $error("write order of bank %0d broken at edge %0d", bank, at_edge);
+      end
+      line = bank_lines[bank][position];
+      bank_lines[bank].delete(position);
       delay = int'(at_edge - line.accept_edge);
       if (delay < COMMIT_DELAY) begin
         report(at_edge, $sformatf("slot 0x%03h committed %0d edges after acceptance, earliest is %0d",

@@ -830,6 +830,7 @@ module lpd_tb;
       bench_error($sformatf("%0d lines per 1,000 cycles at %0d offsets per cycle is below the goal",
                             lines_per_kcycle, OFFSETS_PER_CYCLE));
     end
+    require(scoreboard.order_checks > 0, "commit with another line of its bank pending");
   endtask
 
   // ===========================================================================
@@ -928,6 +929,7 @@ module lpd_tb;
     for (int pattern = 0; pattern < (1 << ENTRIES); pattern++) begin
       require(scoreboard.entry_patterns[pattern] > 0, $sformatf("entry valids %b", 4'(pattern)));
     end
+    require(scoreboard.order_checks > 0, "commit with another line of its bank pending");
   endtask
 
   // ===========================================================================
@@ -1199,6 +1201,14 @@ module lpd_tb;
     for (int i = 0; i < 64; i++) begin
       send(make_line({8'(random_below(16)), 2'd2}, 2'(random_word())));
     end
+
+    // Lookups hold bank 2 for six cycles, so that its lines wait together.
+    // At 64 offsets the queue then keeps six more lines until the stream
+    // ends, so a second hold would fill it.
+    cycles(16);
+    for (int cycle = 0; cycle < 6; cycle++) begin
+      lookup_stream.push_back('{slot: {8'(200 + cycle), 2'd2}, offset: OFFSET_BITS'(cycle)});
+    end
     wait_fill_queue();
     require(int'(beats_completed) - accepted == 64 && last_completion_edge - start_edge == 63 * LINE_BEATS,
             "64 lines to one bank at the full line rate");
@@ -1247,6 +1257,7 @@ module lpd_tb;
       require(last_completion_edge == completion, $sformatf("line completes at edge %0d", completion));
       settle();
     end
+    require(scoreboard.order_checks > 0, "commit with another line of its bank pending");
   endtask
 
   // ===========================================================================
@@ -1588,15 +1599,16 @@ module lpd_tb;
                 OFFER_LINE_0, OFFER_LINE_0, OFFER_LINE_0},
               '{0, 0, 0, 0, 1, 0, 3, 0, 0});
 
-    // A lookup of the line's bank in cycle 6 delays the commit by one edge,
-    // and one in cycle 7 or 8 does not
-    variants = '{6, 7, 8};
+    // A lookup of the line's bank two cycles before its earliest commit
+    // (cycle 6 at 64 offsets, 7 at 32) delays the commit by one edge, and
+    // one in either of the next two cycles does not
+    variants = '{COMMIT_DELAY - 2, COMMIT_DELAY - 1, COMMIT_DELAY};
     foreach (variants[i]) begin
       settle();
       first = next_edge + 1;
       offer_at[first] = make_line(CASE_SLOTS[1], 2'(random_word()));
       schedule_lookup(first + variants[i], CASE_SLOTS[3], 1);
-      commit_due[CASE_SLOTS[1]] = first + COMMIT_DELAY + (variants[i] == 6 ? 1 : 0);
+      commit_due[CASE_SLOTS[1]] = first + COMMIT_DELAY + (variants[i] == COMMIT_DELAY - 2 ? 1 : 0);
       cycles(12);
       settle();
       require(commit_due.size() == 0, $sformatf("wq_lookup_after_choice, lookup in cycle %0d", variants[i]));
@@ -1660,9 +1672,10 @@ module lpd_tb;
     endcase
     settle();
 
-    $display("edges %0d lines %0d hits %0d resets %0d spills %0d max queue %0d max commit delay %0d",
+    $display("edges %0d lines %0d hits %0d resets %0d spills %0d max queue %0d max commit delay %0d order checks %0d",
              next_edge, scoreboard.lines_committed, scoreboard.hits, scoreboard.resets,
-             scoreboard.spills_seen, scoreboard.max_occupancy, scoreboard.max_commit_delay);
+             scoreboard.spills_seen, scoreboard.max_occupancy, scoreboard.max_commit_delay,
+             scoreboard.order_checks);
     if (scoreboard.errors + bench_errors > 0) begin
       $display("BENCH FAIL: %0d errors", scoreboard.errors + bench_errors);
       $fatal(1, "bench failed");
