@@ -34,10 +34,12 @@ set def    [setting CHECK_DEF]
 set mode   [setting CHECK_MODE]
 set sdcs   [setting CHECK_SDC]
 set corner [setting CHECK_CORNER]
-if { $corner ni {slow fast} } {
-  stop "CHECK_CORNER must be slow or fast, not '$corner'"
+switch -- $corner {
+  slow    { set libraries [setting SLOW_LIB_FILES] }
+  typical { set libraries [concat [setting TC_NLDM_LIB_FILES] [setting CHECK_TYPICAL_MACRO_LIBS]] }
+  fast    { set libraries [setting FAST_LIB_FILES] }
+  default { stop "CHECK_CORNER must be slow, typical or fast, not '$corner'" }
 }
-set libraries [setting [string toupper $corner]_LIB_FILES]
 set lefs [concat [setting TECH_LEF] [setting SC_LEF] [optional ADDITIONAL_LEFS]]
 set spef [optional CHECK_SPEF]
 if { $spef eq "" } {
@@ -175,14 +177,16 @@ foreach pin [lrange $data_pins 0 9] {
 }
 
 # ------------------------------------------------------------------------------
-# Insertion and skew, functional mode at the slow corner
+# Insertion and skew, functional mode
 # ------------------------------------------------------------------------------
 
+# The limits hold at the slow corner. The other corners give the insertion
+# that the core's trees must match there.
 # Insertion is the late rising arrival at each sink with the mode's derates,
 # and skew is the spread of those arrivals over all sinks. Mode shift is left
 # out because OpenSTA passes no clock edge through a gate whose test enable is
 # held at 1, so the sinks behind gates would have no arrival.
-if { $corner eq "slow" && $mode eq "func" } {
+if { $mode eq "func" } {
   set arrivals {}
   set unclocked {}
   foreach pin $sink_pins {
@@ -227,17 +231,19 @@ if { $corner eq "slow" && $mode eq "func" } {
     puts [format "  %10.1f  %s" [lindex $entry 1] [lindex $entry 0]]
   }
 
-  set message [format "insertion %.1f ps at most, limit %.0f ps" $latest $insertion_limit]
-  if { $latest > $insertion_limit } {
-    fail $message
-  } else {
-    pass $message
-  }
-  set message [format "skew %.1f ps, limit %.0f ps" $skew $skew_limit]
-  if { $skew > $skew_limit } {
-    fail $message
-  } else {
-    pass $message
+  if { $corner eq "slow" } {
+    set message [format "insertion %.1f ps at most, limit %.0f ps" $latest $insertion_limit]
+    if { $latest > $insertion_limit } {
+      fail $message
+    } else {
+      pass $message
+    }
+    set message [format "skew %.1f ps, limit %.0f ps" $skew $skew_limit]
+    if { $skew > $skew_limit } {
+      fail $message
+    } else {
+      pass $message
+    }
   }
 }
 

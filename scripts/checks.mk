@@ -47,7 +47,7 @@ check-withdrawn-selftest:
 # Clock tree on the final layout
 # ------------------------------------------------------------------------------
 
-CLOCK_CHECKS := func-slow func-fast shift-slow shift-fast
+CLOCK_CHECKS := func-slow func-typical func-fast shift-slow shift-fast
 
 clock-check: $(addprefix clock-check-,$(CLOCK_CHECKS))
 
@@ -56,7 +56,8 @@ clock-check-%:
 	  RUN_LOG_NAME_STEM=check_clock_tree_$* \
 	  CHECK_DEF=$(abspath $(FINAL_DIR))/$(TOP).def CHECK_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	  CHECK_SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc)
+	  CHECK_SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) \
+	  CHECK_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)'
 
 # ------------------------------------------------------------------------------
 # Supply bumps for the IR analysis
