@@ -61,15 +61,16 @@ set status [run gatesyn ref --top $top {*}$options --remove-port $removed \
     --findings $folder/in/ref.findings -o $folder/in/ref.v {*}$env(RTL_FILES)]
 if {$status} { fail "gatesyn ref exited with $status" }
 
-# An x in the RTL lets synthesis pick either value, which only dont_care allows.
-set golden_x free
+# The job keeps golden_x free, so the netlist must match every value that an
+# x of the RTL can take. Findings are listed, and the proof decides.
+set unknowns 0
 foreach line [split [read_file $folder/in/ref.findings] \n] {
     if {[lindex $line 0] in {x undriven full_case parallel_case z}} {
         puts "equiv: RTL finding: $line"
-        if {[lindex $line 0] ne "z"} { set golden_x dont_care }
+        incr unknowns
     }
 }
-if {$golden_x eq "dont_care"} { puts "equiv: golden_x dont_care, an x of the RTL matches any value" }
+puts "equiv: $unknowns unknown-value findings in the RTL, golden_x free"
 
 # ------------------------------------------------------------------------------
 # Netlist without the scan outputs
@@ -107,7 +108,7 @@ if {[file isdirectory $env(STAGES)]} {
 }
 
 set liberty [join [lmap library $env(SYNTH_LIBS) { string cat ' $library ' }] ", "]
-set job [string map [list @TOP@ $top @LIBERTY@ $liberty @GOLDEN_X@ $golden_x @HINTS@ $hints \
+set job [string map [list @TOP@ $top @LIBERTY@ $liberty @HINTS@ $hints \
     @THREADS@ $env(EQUIV_THREADS) @BUDGET@ $env(EQUIV_BUDGET)] [read_file $template]]
 write_file $folder/job.yaml $job
 
