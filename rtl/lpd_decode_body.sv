@@ -77,6 +77,8 @@ module lpd_decode_body (
   logic [2:0] last32;
   logic [3:0] sum16;
   logic [3:0] sum32;
+  logic [6:0] reach16;
+  logic [6:0] reach32;
 
   // ---------------------------------------------------------------------------
   // Escape form
@@ -193,6 +195,9 @@ module lpd_decode_body (
   assign sum16 = 4'd1 + escape_bytes + has_modrm + {2'b00, disp16} + fixed;
   assign sum32 = 4'd1 + escape_bytes + has_modrm + sib + disp32 + fixed;
 
+  assign reach16 = in_line >> last16;
+  assign reach32 = in_line >> last32;
+
   always_comb begin
     length16 = sum16;
     length32 = sum32;
@@ -200,10 +205,10 @@ module lpd_decode_body (
       length16 = CODE_INVALID;
       length32 = CODE_INVALID;
     end
-    if (!in_line[last16]) begin
+    if (!reach16[0]) begin
       length16 = CODE_OUTSIDE;
     end
-    if (!in_line[last32]) begin
+    if (!reach32[0]) begin
       length32 = CODE_OUTSIDE;
     end
   end

@@ -171,10 +171,8 @@ module lpd_write_queue import lpd_pkg::*; #(
   always_ff @(posedge clk) begin
     for (int i = 1; i < Q; i++) begin
       for (int j = 0; j < i; j++) begin
-        if (allocate[i]) begin
-          age[j][i] <= 1'b1;
-        end else if (allocate[j]) begin
-          age[j][i] <= 1'b0;
+        if (allocate[i] | allocate[j]) begin
+          age[j][i] <= allocate[i];
         end
       end
     end
