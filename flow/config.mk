@@ -68,6 +68,7 @@ export LPD_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export PLACE_DENSITY_LB_ADDON  = 0.20
+export PRE_GLOBAL_PLACE_TCL    = $(FLOW_SOURCE)/place_guide.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_SOURCE)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(FLOW_SOURCE)/place_repair.tcl
 
