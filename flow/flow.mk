@@ -200,24 +200,61 @@ eco: final
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views views-check port-arcs
 
-VIEWS_DIR      = $(FINAL_DIR)/views
-VIEWS_THREADS ?= 4
-VIEWS_SCRIPT   = $(PNR) NUM_CORES=$(VIEWS_THREADS) run RUN_SCRIPT=$(abspath flow/views.tcl) \
-                 VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
-                 VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
-                 VIEWS_MODEL_SDC=$(abspath $(VIEWS_DIR))/model.sdc
+VIEWS_DIR          = $(FINAL_DIR)/views
+VIEWS_WORK         = $(FLOW_BUILD)/views
+VIEWS_THREADS     ?= 4
+VIEWS_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+VIEWS_SETTINGS     = NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+                     VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
+                     VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+                     VIEWS_MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc
+VIEWS_SCRIPT       = $(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
 
 # Each corner's model is written in a session of its own. With several
 # corners loaded, the fast model takes the slow clock-to-output.
 views: eco
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract VIEWS_SDC=$(abspath constraints/func.sdc)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract
+	for mode in func shift; do \
+	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$mode VIEWS_STEP=constraints VIEWS_MODE=$$mode \
+	    VIEWS_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
+	done
 	for corner in slow typical fast; do \
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner VIEWS_STEP=model VIEWS_CORNER=$$corner \
 	    VIEWS_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)' || exit 1; \
 	done
-	for view in gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
-	cp $(MEMORY_LIST) $(VIEWS_DIR)/
-	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_check VIEWS_STEP=check
+	$(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
+	  VIEWS_SCAN_DEF=$(abspath $(VIEWS_DIR))/$(TOP)_scan.def VIEWS_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
+	for view in odb def gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
+	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(VIEWS_DIR)/memory_list.mk
+	$(MAKE) --no-print-directory views-check
+
+# Every part runs, so that one report lists all failing views.
+VIEWS_CHECK_PARTS  = abstract netlist func shift scan
+VIEWS_CHECK        = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
+                     CHECK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_WORK=$(abspath $(VIEWS_WORK))/check \
+                     CHECK_MEMORY_LIST=$(abspath $(MEMORY_LIST)) CHECK_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
+
+views-check:
+	@failed=""; \
+	for part in $(VIEWS_CHECK_PARTS); do \
+	  $(VIEWS_CHECK) RUN_LOG_NAME_STEM=check_views_$$part CHECK_PART=$$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL in$$failed"; exit 1; fi; \
+	echo "views-check: PASS"
+
+# The slow model's port arcs against the flat layout's, as a table for the
+# documents. Run after views.
+PORT_ARCS_DOC     ?= doc/port_arcs.rst
+PORT_ARCS_RUN     ?= commit $(shell git rev-parse --short HEAD)
+PORT_ARCS          = PORT_ARCS_VIEWS=$(abspath $(VIEWS_DIR)) PORT_ARCS_WORK=$(abspath $(VIEWS_WORK))/port_arcs
+
+port-arcs:
+	for step in model layout; do \
+	  $(VIEWER) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
+	    RUN_LOG_NAME_STEM=port_arcs_$$step PORT_ARCS_STEP=$$step || exit 1; \
+	done
+	DESIGN_NAME=$(TOP) PORT_ARCS_STEP=table $(PORT_ARCS) PORT_ARCS_DOC=$(PORT_ARCS_DOC) \
+	  PORT_ARCS_RUN='$(PORT_ARCS_RUN)' tclsh scripts/port_arcs.tcl
