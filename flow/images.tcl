@@ -9,10 +9,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.def
 
-# Overflowing gcells of the router's global route, as markers
+# Overflowing gcells of the router's global route, as markers. Without a
+# report no edge overflowed.
 set block [ord::get_db_block]
-set overflow [odb::dbMarkerCategory_fromTR [$block getChip] "Global route overflow" \
-  $::env(REPORTS_DIR)/3_grt_congestion.rpt]
+set overflow ""
+set congestion $::env(REPORTS_DIR)/3_grt_congestion.rpt
+if { [file exists $congestion] } {
+  set overflow [odb::dbMarkerCategory_fromTR [$block getChip] "Global route overflow" $congestion]
+}
 
 proc save_views { overflow } {
   set reports $::env(REPORTS_DIR)
@@ -36,7 +40,9 @@ proc save_views { overflow } {
   # Wire demand from the placement with the global route's overflow on top
   gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
   gui::set_heatmap RUDY rebuild
-  gui::select_marker_category $overflow
+  if { $overflow ne "" } {
+    gui::select_marker_category $overflow
+  }
   save_image -width $width $reports/congestion.png
 }
 
