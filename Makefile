@@ -25,7 +25,8 @@ include scripts/checks.mk
 SIGNOFF        = signoff run signoff/$(TOP).toml
 PENDING        = signoff/pending
 # The ECO stage stops by itself on a router violation of its own.
-FLOW_SUMMARIES = $(FLOW_REPORTS)/5_route_summary.rpt $(ECO_REPORTS)/6_final_summary.rpt
+FLOW_SUMMARIES = $(FLOW_REPORTS)/5_1_grt_summary.rpt $(FLOW_REPORTS)/5_route_summary.rpt \
+                 $(ECO_REPORTS)/6_final_summary.rpt
 
 ci: ci-function ci-sources ci-layout
 

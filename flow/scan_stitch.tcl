@@ -142,8 +142,15 @@ for { set i 0 } { $i < $chains } { incr i } {
   [$buffer findITerm Y] connect $head
   place_at_pin $buffer $scan_in $core
 
-  # Flops in order, each SI from the previous QN
-  set order [serpentine $region($i) $band]
+  # Flops in order, each SI from the previous QN. The flops behind one clock
+  # gate follow each other, because a link between two gated trees needs
+  # hold buffers for their skew in shift mode.
+  set groups [dict create]
+  foreach member [serpentine $region($i) $band] {
+    set clock_net [[[lindex $member 0] findITerm CLK] getNet]
+    dict lappend groups [$clock_net getName] $member
+  }
+  set order [concat {*}[dict values $groups]]
   set previous $head
   foreach member $order {
     set inst [lindex $member 0]

@@ -37,7 +37,7 @@ if {[file exists $pending_file]} {
 }
 
 # ------------------------------------------------------------------------------
-# Slack and router violations
+# Slack, router violations and global-route overflow
 # ------------------------------------------------------------------------------
 
 set figures [dict create]
@@ -60,6 +60,7 @@ set limits {
   "fast setup WNS ps"  flow_setup_fast
   "fast hold WNS ps"   flow_hold_fast
   "router violations"  flow_router_drc
+  "overflowing gcell edges"  flow_grt_overflow
 }
 foreach {name key} $limits {
   if {![dict exists $figures $name]} {
@@ -67,7 +68,7 @@ foreach {name key} $limits {
     continue
   }
   set value [dict get $figures $name]
-  set bad [expr {$key eq "flow_router_drc" ? $value != 0 : $value < 0}]
+  set bad [expr {$key in {flow_router_drc flow_grt_overflow} ? $value != 0 : $value < 0}]
   if {!$bad} {
     puts "PASS $name $value"
   } elseif {$key in $pending} {
