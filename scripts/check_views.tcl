@@ -326,14 +326,22 @@ if { $part eq "abstract" } {
       set_load 4 [all_outputs]
       set delays {}
       foreach corner $corners {
+        # Both ports are timed against a zero delay outside, so each arc is
+        # the period less the slack. A path found is read before the next
+        # search, which frees it.
+        set period [lindex [dict get $mode_clock func] 1]
         set output [find_timing_paths -to [get_ports response_valid] -path_delay max -scenes $corner]
-        set input  [find_timing_paths -from [get_ports fill_valid] -path_delay max -scenes $corner]
-        if { [llength $output] != 1 || [llength $input] != 1 } {
-          fail "$corner model has no arc from clk to response_valid or from fill_valid to clk"
+        if { [llength $output] != 1 } {
+          fail "$corner model has no arc from clk to response_valid"
           continue
         }
-        set clock_to_output [get_property [lindex [get_property $output points] end] arrival]
-        set setup [expr { [lindex [dict get $mode_clock func] 1] - [get_property $input slack] }]
+        set clock_to_output [expr { $period - [get_property $output slack] }]
+        set input [find_timing_paths -from [get_ports fill_valid] -path_delay max -scenes $corner]
+        if { [llength $input] != 1 } {
+          fail "$corner model has no arc from fill_valid to clk"
+          continue
+        }
+        set setup [expr { $period - [get_property $input slack] }]
         pass [format "%-8s clk to response_valid %6.1f ps, fill_valid setup %6.1f ps" $corner $clock_to_output $setup]
         dict set delays $corner $clock_to_output
       }
