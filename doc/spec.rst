@@ -11,19 +11,21 @@ slots. The fetch unit on the east side sends a slot and a branch-target offset
 in any cycle, and the engine answers four cycles later with the start vector
 from the target and a hit bit. There is one engine per core.
 
-The block is one flat level, ``lpd``, of about 70,000 standard cells and
+The block is one flat level, ``lpd``, of about 61,000 standard cells and
 sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.1 GHz at the slow
 corner. What is seen at the ports, cycle by cycle, is given in the
 *Phyllite-LPD interface specification*. This datasheet gives the
 implementation: stages, sizes, floorplan, clocking and budgets.
 
-The planned size follows from the first synthesis at 64 offsets (run R01):
-50,367 cells, of which 11,037 are flops. The clock tree, buffering, timing
-repair and hold repair add about 38%, so the placed block holds about 70,000
-standard cells, not counting tap and fill cells (69,652 in run R03). This
-replaces the requirements' early figure of about 80,000 instances. At 32
-offsets the decode array shrinks from 25,639 to 18,132 cells, and the block
-synthesizes to about 42,900 cells.
+The planned size follows from synthesis at 64 offsets: 50,367 cells in the
+first synthesis (run R01) and 50,724 after the equivalence fixes (run R05),
+of which 11,037 are flops. The clock tree, port buffers, timing repair and
+hold repair add about 21%, so the placed block holds about 61,000 standard
+cells, not counting tap and fill cells (61,359 in run R09). This replaces
+the requirements' early figure of about 80,000 instances, which the first
+layouts approached only while the scan chains crossed clock gates freely and
+needed about 9,000 more hold buffers (69,652 cells in run R03). At 32
+offsets the block synthesizes to 42,398 cells (run R06).
 
 1. Level, clocks and modes
 ==========================
@@ -207,7 +209,10 @@ Each pipeline stage within each 16-byte segment, each queue entry, the
 configuration registers and each macro have a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
 height of the core. Every flop is a scan flop on one of sixteen chains of
-equal length, stitched by placement after the first global placement. The
+equal length, stitched by placement after the first global placement. Each
+chain takes the flops of a region of the core, and within it the flops behind
+one clock gate follow each other, so that few scan links cross between
+gated trees, whose skew in shift mode would need hold buffers. The
 scan ports stand in the RTL with their outputs tied low until the flow
 stitches them. The equivalence check takes the scan outputs off both sides
 and holds ``scan_enable`` at 0, so the functional logic is compared and the

@@ -24,6 +24,13 @@ R03  7699671  global route     +65.9           0         +10.1 (fast)   4 edges 
 R03  7699671  detailed route   +71.7           0         +7.3 (fast)    n/a       0             10,029
 R03  7699671  hold ECO, final  +71.6           0         +11.9 (fast)   n/a       0             10,127
 R04  7699671  sign-off         +78.9           0         +11.7 (fast)   n/a       0 (348 deck)  10,127
+R05  cff4014  synthesis        +3 (estimate)   0         n/a            n/a       n/a           7,501
+R06  7b41858  testbench        n/a             n/a       n/a            n/a       n/a           n/a
+R07  7b41858  global route     +57.5           0         +10.0 (fast)   1 edge    n/a           10,093
+R07  7b41858  hold ECO, final  +58.1           0         +11.9 (fast)   n/a       0             10,221
+R08  54b0d2e  global route     +70.6           0         +10.0 (fast)   0 edges   n/a           10,000
+R08  54b0d2e  hold ECO, final  +81.0           0         +11.9 (fast)   n/a       0 (0 deck)    10,128
+R09  3a8c1d1  hold ECO, final  +69.4           0         +12.9 (fast)   2 edges   0             9,450
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -35,11 +42,23 @@ The records are listed below.
 - ``r02_first_placement.rst``: first placed layout, density and congestion.
 - ``r03_first_route.rst``: clock tree, routing and the hold ECO.
 - ``r04_first_signoff.rst``: first whole sign-off run.
+- ``r05_strict_equivalence.rst``: unknown-value sources removed, equivalence
+  with unknowns strict, the byte decoder's mutant survivors.
+- ``r06_testbench_32_offsets.rst``: per-bank write-order assertion and the
+  whole testbench at 32 offsets.
+- ``r07_placement_and_hold.rst``: pick fence, queue padding and the hold
+  buffers by purpose.
+- ``r08_power_grid.rst``: grid through M7 straps, DRC and IR drop with bump
+  pads.
+- ``r09_chains_by_gate.rst``: scan chains by clock gate and the overflow
+  tries.
 
 3. RTL freeze
 =============
 
-The RTL is frozen at commit e24af54, whose RTL equals that of R01. The
+The RTL was frozen at commit e24af54, whose RTL equals that of R01. It
+changed once since, at commit cff4014, to remove the two unknown-value
+sources that kept equivalence from running with unknowns strict (R05). The
 outline that 62% utilization of the frozen netlist gives is fixed in the
 flow: a die of 149.472 by 222.480 um (33,255 um2) and a core of 145.152 by
 218.160 um (31,666 um2), 1.503 times as tall as wide. Later RTL changes need
