@@ -4,36 +4,43 @@ Phyllite-LPD core integration notes
 
 The ``lpd`` block is hardened as one flat level and placed in the core between
 the L1 instruction cache fill buffer on its west side and the fetch unit on
-its east side. These notes give what the core needs to place, connect, clock
-and time it.
+its east side. These notes give what the core needs to place, connect, power,
+clock, time and test it. Each figure names the run that gave it. Runs are
+recorded in ``runs/``.
 
 1. Views
 ========
 
 ``make views`` writes the hand-off views of the routed block into
-``build/flow/final/views``. They are listed below.
+``build/flow/final/views`` and then reads each of them back (``make
+views-check``): the LEF and each Liberty model are linked in the timing tool,
+the GDS is read in KLayout with the withdrawn-shape check, the netlist's ports
+are compared with the LEF's pins, both SDC files and the scan DEF are read
+with the netlist. A missing or unreadable view fails the target. The views are
+listed below.
 
-=====================  =========================================================
-View                   Content
-=====================  =========================================================
-``lpd.gds``            layout; ``fakeram_256x64`` is left as an empty cell, because
-                       the kit ships no layout of it
-``lpd.lef``            abstract: outline, pins and blockages
-``lpd_slow.lib``       timing model at SS, 0.63 V, 100 C
-``lpd_typical.lib``    timing model at TT
-``lpd_fast.lib``       timing model at FF
-``lpd.v``              final netlist with the scan chains stitched
-``lpd.spef``           extracted parasitics (one set of RC rules serves every
-                       corner)
-``lpd.sdc``            constraints of mode ``func``
-``memory_list.mk``     memory list generated from the kit, without the
-                       withdrawn ``fakeram_256x128``
-=====================  =========================================================
+========================  ===============================================================
+View                      Content
+========================  ===============================================================
+``lpd.odb``, ``lpd.def``  routed database
+``lpd.gds``               layout; ``fakeram_256x64`` is an empty cell (section 9)
+``lpd.lef``               abstract: outline, pins and blockages
+``lpd_slow.lib``          timing model at SS, 0.63 V, 100 C
+``lpd_typical.lib``       timing model at TT
+``lpd_fast.lib``          timing model at FF
+``lpd.v``                 final netlist with the scan chains stitched
+``lpd.spef``              extracted parasitics (one set of RC rules for every corner)
+``lpd_func.sdc``          constraints of mode ``func``, resolved on the routed block
+``lpd_shift.sdc``         constraints of mode ``shift``, resolved on the routed block
+``lpd_scan.def``          scan chains in shift order (section 8)
+``memory_list.mk``        memory list generated from the kit, without ``fakeram_256x128``
+========================  ===============================================================
 
-Each timing model is written in a session with only its own corner loaded and
+Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the model's arcs
-do not count the clock port's driver. The macro has a typical timing view only,
-so its delays in the slow and fast models are estimates.
+do not count the clock port's driver. The models carry the clock tree's
+latency, so the core must time them with a propagated clock. The port delays
+of the SDC files name register clock pins, so they apply with the netlist.
 
 2. Outline and pins
 ===================
@@ -52,53 +59,192 @@ North  ``clk``, ``rst_n`` and ``scan_*``                     M5          35
 
 ``fill_data`` runs in byte order from north to south along the west edge.
 Signals use M1 to M7 inside the block. M8 and M9 carry the supply mesh, and
-the supply pins ``VDD`` and ``VSS`` are on the M9 straps, which run north to
-south every 10.8 um for each rail. The core must feed each rail from its
-bumps onto those straps.
+nothing of the core may route over the block on M1 to M9.
 
-3. Clock and reset
-==================
+3. Supply
+=========
+
+3.1 Grid and bumps
+------------------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
+which run north to south every 10.8 um for each rail. The VDD straps are
+centred at x = 7.46 + 10.8 n um and the VSS straps at x = 4.86 + 10.8 n um
+from the die's west edge, and all run from y = 2.151 to 220.329 um. The
+grid below them is given in the *Phyllite-LPD predecode engine datasheet*,
+section 11.
+
+The IR figures below assume the bumps listed in the next table, which the
+core must provide over the block. Each bump's pad lands on every M9 strap of
+its rail that it covers.
+
+======================  ================================================
+Item                    Requirement
+======================  ================================================
+Bump pitch, each rail   50 um in x and in y
+VDD bump centres        (25 + 50 i, 25 + 50 j) um from the die's origin
+VSS bump centres        (50 i, 50 j) um, half a pitch from VDD in x and y
+Pad                     16 by 16 um, over the M9 straps of its rail
+Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
+======================  ================================================
+
+3.2 Power and drop
+------------------
+
+The block's power in the workload run (a lookup every cycle and a line every
+cycle on other banks, at 909 ps) and its static drop at the typical corner
+are listed below. They come from the sign-off command in run R10.
+
+==========================  ===========
+Figure                      Value
+==========================  ===========
+Total power                 54.1 mW
+Macros (typical view)       28.1 mW
+Clock network               4.6 mW
+Leakage                     2.2 mW
+Static drop, VDD            1.01% (7.1 mV)
+Static drop, VSS            0.88% (6.2 mV)
+==========================  ===========
+
+The drop is the block's own, from the M9 straps down. The core's grid and
+bumps add theirs, and the sum must stay within 3% of the supply. Each macro's
+power is the typical Liberty view's, so the macro part is an estimate.
+
+4. Clock
+========
 
 ``clk`` enters at the north edge and drives one tree over every register and
-all sixteen macros. The insertion delay at the slow corner is 268 to 315 ps
-(run R03), inside the specification's 380 ps. The L1 and fetch trees must be
-built to the same insertion, because the port budgets below carry no skew
-allowance. ``rst_n`` is synchronous and must be low for at least 4 cycles.
-After reset the store is swept for 256 cycles, and ``fill_ready`` rises at
-the end of the sweep.
+all sixteen macros. The insertion delay from the clock pin to the registers
+and macros in mode ``func`` is listed below, from the project's clock-tree
+check on the final layout of run R10. The L1 and fetch trees must be
+built to the same insertion at each corner, because the port budgets below
+carry no skew allowance.
 
-4. Port budgets
+=========  ==========  ===========  ==========  ==========
+Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
+=========  ==========  ===========  ==========  ==========
+Slow       268.1       286.6        308.6       40.6
+Typical    198.5       215.9        233.5       35.0
+Fast       158.8       176.5        192.9       34.1
+=========  ==========  ===========  ==========  ==========
+
+The specification allows at most 380 ps of insertion and 60 ps of skew at the
+slow corner. The macro's clock pin timing rests on its typical-only view.
+
+5. Reset and store sweep
+========================
+
+``rst_n`` is synchronous, active low, and must be low at 4 or more
+consecutive clock edges. From the first edge that samples it low,
+``fill_ready``, ``fill_ack_valid`` and ``response_valid`` are low and stay
+low while it is low. Lines in flight and in the write queue are dropped
+without an acknowledge, lookups registered during reset get no response, and
+the configuration returns to its reset values.
+
+After reset the block writes zero into every row of all sixteen macros, which
+takes 256 cycles. ``fill_ready`` rises at the end of the sweep, at most 264
+edges after the first edge that samples ``rst_n`` high. Lookups are answered
+during the sweep, four cycles after each request, with a miss and a zero
+vector. The *Phyllite-LPD interface specification*, section 5, gives the
+exact edges.
+
+6. Lookup and fill
+==================
+
+A lookup registered at edge e is answered at edge e + 4 with no
+back-pressure, which is 4 cycles from request port to registered response
+against the limit of 5. A lookup misses when a line for the same slot
+completed at or before its edge and has not yet committed, when the enable is
+clear, during the sweep, or when none of the slot's vectors contains the
+target. The block takes one lookup and one line in every cycle, on different
+line banks, at 64 offsets per cycle. The workload run of the testbench
+measured the figures below in run R10, and at 32 offsets in run R06.
+
+=================================  ===========  ===========
+Figure                             Measured     Target
+=================================  ===========  ===========
+Lookup latency                     4 cycles     at most 5
+Lookups per 1,000 cycles           1,000        1,000
+Lines per 1,000 cycles, 64         1,000        1,000
+Lines per 1,000 cycles, 32         500          500
+=================================  ===========  ===========
+
+A line commits 8 cycles after it completes at the earliest, and is then
+acknowledged with its spill-in offsets. The outcomes where requests meet on
+one slot or bank are given in the *Phyllite-LPD interface specification*,
+section 6.
+
+7. Port budgets
 ===============
 
 The port delays below are counted from the mean clock arrival at the block's
 registers, in mode ``func`` at 909 ps.
 
-=====================================  =============  ============================
-Ports                                  Delay outside  Left inside the block
-=====================================  =============  ============================
-``fill_*`` inputs                      365 ps         the rest of the period
-``fill_ready``, ``fill_ack_*``         365 ps         the rest of the period
-``lookup_*`` inputs                    455 ps         the rest of the period
-``response_*`` outputs                 410 ps         the rest of the period
-``rst_n``, ``scan_*``                  455 ps         the rest of the period
-=====================================  =============  ============================
+=====================================  =============
+Ports                                  Delay outside
+=====================================  =============
+``fill_*`` inputs                      365 ps
+``fill_ready``, ``fill_ack_*``         365 ps
+``lookup_*`` inputs                    455 ps
+``response_*`` outputs                 410 ps
+``rst_n``, ``scan_*``                  455 ps
+=====================================  =============
 
 Every input is registered at its pin and every output comes straight from a
 register, so the block's own part of each port path is one cell and its
 wire.
 
-5. Test
-=======
+The slow timing model's port arcs agree with the flat timing of the routed
+block within 0.7 ps on every interface (run R10), as the *Phyllite-LPD port
+arcs* table gives in full. The core must apply its 5% derates to the models
+too, since their clock-to-output arcs carry none. The block asks for up to
+191 ps of input hold at ``clk`` (``scan_in``) and 178 ps on ``fill_*``,
+because its clock reaches the input registers about 270 to 290 ps after the
+edge at ``clk``. The core's tree must match that insertion (section 4).
 
-Mode ``shift`` holds ``scan_enable`` at 1 and shifts sixteen chains of 689 or
-690 scan flops from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz. The chains
-invert at every scan flop, because the kit's scan flop has an inverted output
-only. The store's chip and write enables are held low while ``scan_enable``
-is high, so shifting never writes the macros.
+8. Test mode
+============
 
-6. Power
-========
+Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
+100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15 hold 689, each from
+``scan_in[i]`` to ``scan_out[i]``. ``lpd_scan.def`` lists every chain in its
+SCANCHAINS section with its flops in shift order, each entered at SI and left
+at QN. Each scan flop drives QN, the complement of its stored bit, so the
+chains of 690 flops do not invert from ``scan_in`` to ``scan_out`` and the
+chains of 689 do. Within each chain the flops behind one clock gate follow
+each other. The store's chip and write enables are held low
+while ``scan_enable`` is high, so shifting never writes the macros, and the
+macros are not on any chain. The chains are stitched by placement, so their
+order is given by the scan DEF of the views.
 
-The block's power in the workload run and its static IR drop are given by
-the sign-off runs in ``runs/``. Each macro is counted at 2.0 mW while accessed
-and 0.1 mW when idle for the IR analysis.
+9. Store macro
+==============
+
+The kit ships no layout of ``fakeram_256x64``, so the block's GDS holds it as
+an empty cell of that name. The core's GDS merge must supply its layout.
+The macro has a typical Liberty view only, which the flow and the sign-off
+command also use at the slow and fast corners. Every timing figure through
+the macros (read data, hold into their inputs, clock pin arrival in the
+timing models) and the macro part of the power are estimates.
+
+10. The 32-offset build
+=======================
+
+The size parameter ``OFFSETS_PER_CYCLE`` in the package ``lpd_pkg`` takes 32
+or 64. The 64-offset build is the one laid out. At 32 the ports stay the
+same, with the whole line in one beat, but the decoders take a line over two
+cycles, so ``fill_ready`` is low in the cycle after each line completes and
+the line rate halves to 500 per 1,000 cycles. A line commits at 9 cycles
+at the earliest instead of 8. The lookup path does not change. The whole
+testbench passes at 32 offsets (run R06), and synthesis gives the cells
+below.
+
+===============================  ===========  ===========
+Figure                           64 offsets   32 offsets
+===============================  ===========  ===========
+Cells                            50,724       42,398
+Registers                        11,037       10,645
+Standard-cell area (um2)         7,501.1      6,616.0
+===============================  ===========  ===========
+
+No layout has been made at 32 offsets.

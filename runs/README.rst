@@ -31,6 +31,7 @@ R07  7b41858  hold ECO, final  +58.1           0         +11.9 (fast)   n/a     
 R08  54b0d2e  global route     +70.6           0         +10.0 (fast)   0 edges   n/a           10,000
 R08  54b0d2e  hold ECO, final  +81.0           0         +11.9 (fast)   n/a       0 (0 deck)    10,128
 R09  3a8c1d1  hold ECO, final  +69.4           0         +12.9 (fast)   2 edges   0             9,450
+R10  cee5e59  sign-off         +73.8           0         +12.3 (fast)   2 edges   0 (0 deck)    9,450
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -52,6 +53,8 @@ The records are listed below.
   pads.
 - ``r09_chains_by_gate.rst``: scan chains by clock gate and the overflow
   tries.
+- ``r10_closure_signoff.rst``: whole sign-off run after closure, recorded
+  figures and buffers by purpose.
 
 3. RTL freeze
 =============
