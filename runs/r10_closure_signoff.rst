@@ -26,29 +26,29 @@ with these.
 
 The main figures of the run are listed below.
 
-===============================  ====================  ======================
-Figure                           Value                 Limit
-===============================  ====================  ======================
-Setup slack, func, SS            +73.8 ps              0
-Hold slack, FF                   +12.3 ps              0
-Clock latency, SS                265.1 ps              380 ps
-Clock skew                       39.1 ps               60 ps
+===============================  =======================  ======================
+Figure                           Value                    Limit
+===============================  =======================  ======================
+Setup slack, func, SS            +73.8 ps                 0
+Hold slack, FF                   +12.3 ps                 0
+Clock latency, SS                265.1 ps                 380 ps
+Clock skew                       39.1 ps                  60 ps
 Port skew                        12.6 ps
-Clock-pin slew                   23.9 ps               60 ps
+Clock-pin slew                   23.9 ps                  60 ps
 Power, workload                  54.1 mW
 Macro power                      28.1 mW
 Leakage power                    2.2 mW
-Static IR drop, VDD              1.01% (7.07 mV)       3%
-Static IR drop, VSS              0.88% (6.17 mV)       3%
+Static IR drop, VDD              1.01% (7.07 mV)          3%
+Static IR drop, VSS              0.88% (6.17 mV)          3%
 DRC markers judged               0 (69 of 345 windows) 0
-Router violations                0                     0
-Lines and branches covered       100% and 100%         90%
-Mutants caught                   100% and 100%         85% and 70%
+Router violations                0                        0
+Lines and branches covered       100% and 100%            90%
+Mutants caught                   100% and 100%            85% and 70%
 Synthesized cells                50,708
 Placed cells                     61,359
 Utilization                      65.8%
-Die area                         33,254.5 um2          33,255 um2 (goal)
-===============================  ====================  ======================
+Die area                         33,254.5 um2             33,255 um2 (goal)
+===============================  =======================  ======================
 
 The project's own checks passed on the same layout: the floorplan and
 placed-layout check, the withdrawn-shape check, the flow check (the two
