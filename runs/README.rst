@@ -32,6 +32,7 @@ R08  54b0d2e  global route     +70.6           0         +10.0 (fast)   0 edges 
 R08  54b0d2e  hold ECO, final  +81.0           0         +11.9 (fast)   n/a       0 (0 deck)    10,128
 R09  3a8c1d1  hold ECO, final  +69.4           0         +12.9 (fast)   2 edges   0             9,450
 R10  cee5e59  sign-off         +73.8           0         +12.3 (fast)   2 edges   0 (0 deck)    9,450
+R11  f67c80c  sign-off         +73.8           0         +12.3 (fast)   2 edges   0 (0 deck)    9,450
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -55,6 +56,8 @@ The records are listed below.
   tries.
 - ``r10_closure_signoff.rst``: whole sign-off run after closure, recorded
   figures and buffers by purpose.
+- ``r11_release.rst``: release 1.0, ``make signoff`` from a fresh clone and
+  the release run.
 
 3. RTL freeze
 =============
