@@ -231,14 +231,21 @@ The macros form a 4-by-4 array against the east part of the core and the
 north edge. Each column is a lane that holds vector v of banks 0 to 3 from
 north to south. The macros' pins are all on their west edge, so lanes 0 and 1
 face each other across a shared pin channel with lane 0 mirrored, and lanes 2
-and 3 likewise. Each channel is about 12 um wide and holds the bank
+and 3 likewise. Each channel is 13.08 um wide and holds the bank
 multiplexers, the L3 registers, the W1 write registers and the hold buffers
-that the macros' 50 ps hold time needs. The array is then about 95 um wide
-and 175 um tall. The decode array fills the west part in byte order from north
+that the macros' 50 ps hold time needs. The plan gave about 12 um; at 12.0 um
+the channel's vertical tracks ran full over the whole height of the array and
+global routing ended with one to three gcell edges over capacity, so each
+channel was widened by 20 sites (run R12). The array is then 95.2 um wide and
+174.5 um tall. The decode array fills the west part in byte order from north
 to south, next to the line's pins, with each 16-byte segment's chain logic
 beside its decoders. The strip south of the array holds the write queue, the
 lookup stages L0, L1 and L4 and the pick logic, with the east-edge pins beside
-them.
+them. In the layout the placer spreads the queue's entries over the strip,
+the channels and the west part, drawn by the write data's pins along the
+channels. Fences that held the W1 registers at the channels' mouths drew the
+entries into the strip but lengthened the wires by 7% and overflowed the
+channels further north (run R12), so only the pick is fenced.
 
 The pins are placed by edge as listed below.
 

@@ -46,8 +46,12 @@ export PDN_TCL             = $(FLOW_SOURCE)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SOURCE)/floorplan_end.tcl
 
 # Macro array: pin channels between lanes 0-1 and 2-3, backs of lanes 1-2 and
-# the banks of a lane 2.16 um apart (8 rows, 45 M4 tracks)
-export LPD_PIN_CHANNEL     = 12.0
+# the banks of a lane 2.16 um apart (8 rows, 45 M4 tracks). A channel carries
+# its two lanes' write data, read data and words over the whole height of the
+# array, and at 12.0 um its vertical tracks ran full from the mouth to bank 0
+# (run R12).
+# At 13.08 um (20 sites more) the array is 95.2 um wide, as planned.
+export LPD_PIN_CHANNEL     = 13.08
 export LPD_LANE_GAP        = 2.16
 export LPD_BANK_GAP        = 2.16
 export MACRO_PLACE_HALO    = 1.08 1.08
@@ -67,6 +71,11 @@ export LPD_SCAN_CHAINS         = 16
 export LPD_SCAN_BUFFER         = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
+# The placer's route estimate comes before the clock tree's nets and the hold
+# buffers of the tree and route stages. Aimed at 85% of the capacity instead
+# of all of it, the placement leaves them room (at 90% one gcell edge stayed
+# over with two of three placer seeds, at 85% none did, run R12).
+export GLOBAL_PLACEMENT_ARGS   = -routability_target_rc_metric 0.85
 export PLACE_DENSITY_LB_ADDON  = 0.20
 export PRE_GLOBAL_PLACE_TCL    = $(FLOW_SOURCE)/place_guide.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_SOURCE)/scan_stitch.tcl

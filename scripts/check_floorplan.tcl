@@ -188,8 +188,8 @@ if { [dict size $macros] != 16 } {
   }
   foreach {west east} {0 1 2 3} {
     set channel [um [expr { $x(0,$east) - $right(0,$west) }]]
-    if { abs($channel - 12.0) > 0.5 } {
-      fail [format "pin channel between lanes %d and %d is %.3f um, not about 12" $west $east $channel]
+    if { abs($channel - 13.08) > 0.5 } {
+      fail [format "pin channel between lanes %d and %d is %.3f um, not about 13.08" $west $east $channel]
     }
   }
   set array_width  [um [expr { $right(0,3) - $x(0,0) }]]
