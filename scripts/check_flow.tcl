@@ -6,7 +6,7 @@
 # Usage: check_flow.tcl DEF PENDING SUMMARY...
 # DEF is the routed layout, PENDING signoff/pending, and each SUMMARY a
 # stage summary of the flow, a later one overriding an earlier. A figure
-# that no summary gives fails.
+# that no summary gives fails, and so does a pending row whose figure passes.
 
 if {[llength $argv] < 3} {
   puts "usage: check_flow.tcl DEF PENDING SUMMARY..."
@@ -69,7 +69,9 @@ foreach {name key} $limits {
   }
   set value [dict get $figures $name]
   set bad [expr {$key in {flow_router_drc flow_grt_overflow} ? $value != 0 : $value < 0}]
-  if {!$bad} {
+  if {!$bad && $key in $pending} {
+    fail "$name $value passes, but the pending row $key stands: remove it"
+  } elseif {!$bad} {
     puts "PASS $name $value"
   } elseif {$key in $pending} {
     puts "OPEN $name $value (pending $key)"
@@ -112,6 +114,8 @@ close $file
 
 if {$in_nets != 2 || $seen_nets == 0} {
   fail "$def_file has no complete NETS section"
+} elseif {[llength $unrouted] == 0 && "flow_unrouted" in $pending} {
+  fail "unrouted nets 0 of $seen_nets, but the pending row flow_unrouted stands: remove it"
 } elseif {[llength $unrouted] == 0} {
   puts "PASS unrouted nets 0 of $seen_nets"
 } elseif {"flow_unrouted" in $pending} {
