@@ -72,3 +72,17 @@ bump-sources:
 
 check-bump-sources:
 	tclsh scripts/bump_sources.tcl -def $(BUMP_DEF) -out $(BUMP_SOURCES) -check
+
+# ------------------------------------------------------------------------------
+# Read-data paths, for the run records
+# ------------------------------------------------------------------------------
+
+.PHONY: read-paths
+
+PATHS_DEF  ?= $(FINAL_DIR)/$(TOP).def
+PATHS_SPEF ?= $(FINAL_DIR)/$(TOP).spef
+
+read-paths:
+	$(PNR) run RUN_SCRIPT=$(abspath scripts/read_paths.tcl) RUN_LOG_NAME_STEM=read_paths \
+	  PATHS_DEF=$(abspath $(PATHS_DEF)) PATHS_SPEF=$(abspath $(PATHS_SPEF)) \
+	  PATHS_SDC=$(abspath constraints/func.sdc)
