@@ -116,16 +116,16 @@ power is the typical Liberty view's, so the macro part is an estimate.
 ``clk`` enters at the north edge and drives one tree over every register and
 all sixteen macros. The insertion delay from the clock pin to the registers
 and macros in mode ``func`` is listed below, from the project's clock-tree
-check on the final layout of run R10. The L1 and fetch trees must be
+check on the final layout of run R13. The L1 and fetch trees must be
 built to the same insertion at each corner, because the port budgets below
 carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       268.1       286.6        308.6       40.6
-Typical    198.5       215.9        233.5       35.0
-Fast       158.8       176.5        192.9       34.1
+Slow       266.8       283.4        303.8       37.0
+Typical    195.6       213.9        233.2       37.5
+Fast       155.7       175.0        193.6       37.9
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
@@ -195,12 +195,12 @@ register, so the block's own part of each port path is one cell and its
 wire.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block within 0.7 ps on every interface (run R10), as the *Phyllite-LPD port
-arcs* table gives in full. The core must apply its 5% derates to the models
-too, since their clock-to-output arcs carry none. The block asks for up to
-191 ps of input hold at ``clk`` (``scan_in``) and 178 ps on ``fill_*``,
-because its clock reaches the input registers about 270 to 290 ps after the
-edge at ``clk``. The core's tree must match that insertion (section 4).
+block within 1.8 ps on every interface (run R12, whose routed layout R13
+rebuilt byte for byte), as the *Phyllite-LPD port arcs* table gives in full.
+The core must apply its 5% derates to the models too, since their
+clock-to-output arcs carry none. The block asks for up to 191 ps of input
+hold at ``clk`` (``scan_in`` and ``fill_*``), because its clock reaches the
+input registers about 265 to 305 ps after the edge at ``clk``. The core's tree must match that insertion (section 4).
 
 8. Test mode
 ============

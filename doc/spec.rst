@@ -21,7 +21,8 @@ The planned size follows from synthesis at 64 offsets: 50,367 cells in the
 first synthesis (run R01) and 50,724 after the equivalence fixes (run R05),
 of which 11,037 are flops. The clock tree, port buffers, timing repair and
 hold repair add about 21%, so the placed block holds about 61,000 standard
-cells, not counting tap and fill cells (61,359 in run R09). This replaces
+cells, not counting tap and fill cells (61,359 in run R09, 60,960 in run
+R12 with the wider pin channels). This replaces
 the requirements' early figure of about 80,000 instances, which the first
 layouts approached only while the scan chains crossed clock gates freely and
 needed about 9,000 more hold buffers (69,652 cells in run R03). At 32

@@ -33,6 +33,8 @@ R08  54b0d2e  hold ECO, final  +81.0           0         +11.9 (fast)   n/a     
 R09  3a8c1d1  hold ECO, final  +69.4           0         +12.9 (fast)   2 edges   0             9,450
 R10  cee5e59  sign-off         +73.8           0         +12.3 (fast)   2 edges   0 (0 deck)    9,450
 R11  f67c80c  sign-off         +73.8           0         +12.3 (fast)   2 edges   0 (0 deck)    9,450
+R12  c388234  global route     +58.9           0         +10.0 (fast)   0 edges   n/a           9,286
+R12  c388234  hold ECO, final  +64.3           0         +13.2 (fast)   n/a       0             9,409
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -58,6 +60,8 @@ The records are listed below.
   figures and buffers by purpose.
 - ``r11_release.rst``: release 1.0, ``make signoff`` from a fresh clone and
   the release run.
+- ``r12_channels.rst``: the cause of the global-route overflow, the tries,
+  and the wider pin channels with a lower placement aim.
 
 3. RTL freeze
 =============
@@ -67,5 +71,6 @@ changed once since, at commit cff4014, to remove the two unknown-value
 sources that kept equivalence from running with unknowns strict (R05). The
 outline that 62% utilization of the frozen netlist gives is fixed in the
 flow: a die of 149.472 by 222.480 um (33,255 um2) and a core of 145.152 by
-218.160 um (31,666 um2), 1.503 times as tall as wide. Later RTL changes need
-a reason from a report, a review or a failing test.
+218.160 um (31,666 um2), 1.503 times as tall as wide. R12 widened the pin
+channels within that core. Later RTL changes need a reason from a report, a
+review or a failing test.

@@ -20,11 +20,9 @@ the lane 2-3 channel at the level of banks 2 and 3 (mean at 127.2, 85.9 um),
 and half of lane 1's word registers followed them (x from 77.5 to 121.6 um).
 The words of lanes 0 and 1 then crossed lanes 1 and 2 through the gap
 between banks 2 and 3. The routed flow's global route found its tightest
-gcells at lane 1's side of that gap, and its last overflowing edge at lane
-2's side::
-
-    [INFO GRT-9011] Tightest area (83.2, 90.1) (85.5, 92.3) um: 116% of what detailed routing can fill
-    violation type: Horizontal congestion ... bbox = (120.8400, 89.4900) - (121.4100, 90.0600)
+gcells at lane 1's side of that gap, at 116% of what detailed routing can
+fill from (83.2, 90.1) to (85.5, 92.3) um, and its last overflowing edge, a
+horizontal one, at lane 2's side from (120.84, 89.49) to (121.41, 90.06) um.
 
 South of lane 2 the queue's choice logic, the cone of about 2,600 cells and
 16,000 pins behind ``u_queue.entry_chosen``, is packed into a knot. With the
