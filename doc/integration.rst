@@ -93,17 +93,17 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 909 ps) and its static drop at the typical corner
-are listed below. They come from the sign-off command in run R10.
+are listed below. They come from the sign-off command in run R13.
 
 ==========================  ===========
 Figure                      Value
 ==========================  ===========
-Total power                 54.1 mW
+Total power                 53.8 mW
 Macros (typical view)       28.1 mW
-Clock network               4.6 mW
+Clock network               4.7 mW
 Leakage                     2.2 mW
-Static drop, VDD            1.01% (7.1 mV)
-Static drop, VSS            0.88% (6.2 mV)
+Static drop, VDD            1.11% (7.8 mV)
+Static drop, VSS            0.86% (6.0 mV)
 ==========================  ===========
 
 The drop is the block's own, from the M9 straps down. The core's grid and
@@ -158,7 +158,7 @@ completed at or before its edge and has not yet committed, when the enable is
 clear, during the sweep, or when none of the slot's vectors contains the
 target. The block takes one lookup and one line in every cycle, on different
 line banks, at 64 offsets per cycle. The workload run of the testbench
-measured the figures below in run R10, and at 32 offsets in run R06.
+measured the figures below in run R13, and at 32 offsets in run R06.
 
 =================================  ===========  ===========
 Figure                             Measured     Target
