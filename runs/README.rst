@@ -36,6 +36,7 @@ R11  f67c80c  sign-off         +73.8           0         +12.3 (fast)   2 edges 
 R12  c388234  global route     +58.9           0         +10.0 (fast)   0 edges   n/a           9,286
 R12  c388234  hold ECO, final  +64.3           0         +13.2 (fast)   n/a       0             9,409
 R13  e48037c  sign-off         +69.4           0         +12.8 (fast)   0 edges   0 (0 deck)    9,409
+R14  f2246dc  sign-off         +69.4           0         +12.8 (fast)   0 edges   0 (0 deck)    9,409
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -65,6 +66,8 @@ The records are listed below.
   and the wider pin channels with a lower placement aim.
 - ``r13_recording_signoff.rst``: whole sign-off run on the new layout, which
   recorded its figures.
+- ``r14_signoff.rst``: sign-off run from a fresh clone, with the record
+  check against R13, and the release run on the same clone.
 
 3. RTL freeze
 =============

@@ -30,11 +30,12 @@ height and an overflowing edge turns up wherever the placement is densest,
 rather than at one spot.
 
 More than half of the channel's cell area (512 of 917 um2) is the write
-queue's entries: the placer
-spreads the 5,540 entry registers over the strip (2,155), both channels
-(1,392 and 1,360) and the west part (633), drawn by the write data's pins
-along the channels, and their W1 registers stand anywhere from y = 10 to 208
-um. The scan links and clock nets that cross the channel are mostly theirs.
+queue's entries: the placer spreads the 5,540 entry registers over the strip
+(2,155), both channels (1,392 and 1,360) and the west part (633), drawn by
+the write data's pins along the channels, and their W1 registers stand
+anywhere from y = 10 to 208 um. At the bank 2-3 gap, 38 of the 68 crossing
+scan links join entry registers, and 43 of the 52 crossing clock nets are
+branches of the entries' gated clocks.
 
 The placement's own route estimate ends with its top 1% of gcells at the
 routing target (at 1.003 times the target in R10's placement). The clock
