@@ -18,18 +18,25 @@ SIM_SEED     ?= 1
 # ------------------------------------------------------------------------------
 
 # The kit ships behavioural models for its RVT cells only. The LVT and SLVT
-# cells have the same functions, so each flavour gets a renamed copy, with its
-# own names for the shared primitives.
+# cells have the same functions, so each gets a renamed copy. The kit's
+# primitives are defined once, in the RVT copy, which is read first: with a
+# renamed set of primitives for each flavour, poppy took some of their
+# instances in the RVT copy for unnamed module instances.
 SIM_KIT_DIR    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_KIT_FILES  := $(wildcard $(SIM_KIT_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(SIM_KIT_DIR)/empty.v
 SIM_MODELS_DIR := $(BUILD)/gate-models
-SIM_MODELS     := $(SIM_MODELS_DIR)/cells_L.v $(SIM_MODELS_DIR)/cells_SL.v
+SIM_MODELS     := $(SIM_MODELS_DIR)/cells_R.v $(SIM_MODELS_DIR)/cells_L.v $(SIM_MODELS_DIR)/cells_SL.v
 SIM_MACROS     := sim/fakeram_256x64.sv
+
+$(SIM_MODELS_DIR)/cells_R.v: $(SIM_KIT_FILES)
+	@test -n "$(filter %SEQ_RVT_TT_220101.v,$^)" || { echo "sim: no cell models in $(SIM_KIT_DIR)"; exit 1; }
+	mkdir -p $(@D)
+	cat $^ > $@
 
 $(SIM_MODELS_DIR)/cells_%.v: $(SIM_KIT_FILES)
 	@test -n "$(filter %SEQ_RVT_TT_220101.v,$^)" || { echo "sim: no cell models in $(SIM_KIT_DIR)"; exit 1; }
 	mkdir -p $(@D)
-	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/\baltos_/altos_$*_/g' > $@
+	cat $^ | sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # The netlist runs from X with zero delays, so timing checks are off. poppy
 # samples every flop before any flop output changes, also where clock buffer

@@ -85,11 +85,17 @@ EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_THREADS := 4
 EQUIV_BUDGET  := 3600
 
+# The leakage ECO's netlist holds RVT cells beside the LVT ones, so the
+# checker reads both flavours, with the macro views last as in synthesis.
+EQUIV_LIBS    := $(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS)) \
+                 $(subst _LVT_,_RVT_,$(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS))) \
+                 $(MEMORY_LIBS_SLOW)
+
 equiv:
 	@test -n "$(NETLIST)" || { echo "equiv: name the netlist, as in make equiv NETLIST=$(SYNTH_DIR)/$(TOP).v"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "equiv: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@test -n "$(MEMORY_LIBS_SLOW)" || { echo "equiv: no macro views, run make memory-list"; exit 1; }
 	NETLIST=$(NETLIST) EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) STAGES=$(SYNTH_DIR)/stages \
-	SYNTH_LIBS="$(SYNTH_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	SYNTH_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	nice tclsh tools/eqcheck/equiv.tcl
