@@ -132,11 +132,12 @@ the lookup path relies on this.
 6. Write queue and vector store
 ===============================
 
-The write queue has 20 entries shared by the four banks and lies in the strip
-south of the macro array, next to the lookup's first stages. An entry is
-allocated at F1 and holds its slot, its four vectors and spills and its state
-until the commit. It is pending from allocation until it is chosen, and
-chosen from the W1 edge until its commit. One entry is committed per cycle.
+The write queue has 20 entries shared by the four banks. The placer spreads
+its entries over the strip south of the macro array, both pin channels and the
+west part (section 10). An entry is allocated at F1 and holds its slot, its
+four vectors and spills and its state until the commit. It is pending from
+allocation until it is chosen, and chosen from the W1 edge until its commit.
+One entry is committed per cycle.
 
 The write is chosen a cycle ahead, in the cycle in which the next read's
 lookup sits in L0. The choice is the oldest pending entry with its vectors
@@ -339,7 +340,7 @@ Fill ready and acknowledge    365 ps output delay                               
 Lookup latency                at most 5 cycles                                             4 cycles
 Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
 Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
-SLVT share of standard cells  at most 25%                                                  below 15%, LVT as base flavour
+SLVT share of standard cells  at most 25%                                                  none, LVT as base flavour and RVT where slack allows
 Static IR drop per rail       at most 3%                                                   below 1.5%
 ============================  ===========================================================  =============================================================
 
@@ -352,6 +353,19 @@ uncertainty (909 - 365 - 27 = 517 ps for the fill link). Hold into the macros
 is the largest hold cost. With about 1,200 macro input pins and up to five
 buffers each at the fast corner, the channels must leave room for about 6,000
 buffers.
+
+The layout is closed with LVT cells, and a leakage ECO on the routed database
+then swaps LVT cells to the RVT cell of the same function and size where the
+slack allows. An RVT cell has the same footprint and pins and leaks about a
+tenth as much at the typical corner, but it is slower. The swap keeps 30 ps of
+setup slack at the slow corner (3.3% of the period) for flat timing at
+integration and later ECOs, and 10 ps of hold at the fast corner, each with a
+small guard. Both the sign-off extraction and the flow's, which the hand-off
+views carry, must meet the floors, because they differ by up to 20 ps on
+swapped paths. The clock tree is left in LVT, since its insertion and skew
+are set by it. The sixteen macros leak 2.06 mW by their typical view, 96% of
+the block's leakage at the typical corner, so the swap recovers only a small
+part of the total (run R15).
 
 13. Verification
 ================

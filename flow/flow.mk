@@ -2,14 +2,13 @@
 # flow.mk -- layout stages of lpd
 # ==============================================================================
 
-.PHONY: floorplan place grt images layout-picture check-floorplan cts route final eco
+.PHONY: floorplan place grt images check-floorplan cts route final eco
 
 FLOW_BUILD     ?= $(BUILD)/flow
 SYNTH_NETLIST  ?= $(BUILD)/synth/$(TOP).v
 SYNTH_SDC      ?= $(BUILD)/synth/$(TOP).sdc
 MEMORY_LIST    ?= flow/memory_list.mk
 FLOW_THREADS   ?= 8
-LAYOUT_PICTURE ?= doc/layout.png
 
 FLOW_RESULTS   = $(FLOW_BUILD)/results/asap7/$(TOP)/base
 FLOW_REPORTS   = $(FLOW_BUILD)/reports/asap7/$(TOP)/base
@@ -98,9 +97,6 @@ images: grt
 	fi
 	$(call stage_done,images)
 
-layout-picture: eco
-	cp $(FINAL_DIR)/$(TOP).png $(LAYOUT_PICTURE)
-
 WITHDRAWN_CHECK_FILES += $(FLOW_RESULTS)/3_place.def
 
 CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
@@ -143,17 +139,21 @@ route: cts
 # ------------------------------------------------------------------------------
 
 FINAL_INPUTS   = flow/final.tcl flow/routed_image.tcl flow/stage_report.tcl
-FINAL_DIR      = $(FLOW_BUILD)/final
 
-# Copies one variant's final views into FINAL_DIR and draws the picture.
+# The routed base database (the place-and-route flow and its hold ECO) is
+# published in BASE_DIR. The level's final layout, FINAL_DIR, is the leakage
+# ECO's, which starts from the base (eco/eco.mk).
+BASE_DIR       = $(FLOW_BUILD)/final
+
+# Copies one variant's final views into a folder and draws the picture.
 # The merged GDS leaves fakeram_256x64 empty, because the kit ships no
 # layout of it (GDS_ALLOW_EMPTY).
-# $(1) results folder, $(2) flow variant
+# $(1) results folder, $(2) flow variant, $(3) folder, $(4) more settings
 define publish_final
-rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR) && \
-for view in odb def gds v spef sdc; do cp $(1)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view || exit 1; done && \
-QT_QPA_PLATFORM=offscreen $(VIEWER) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
-  RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(abspath $(FINAL_DIR))/$(TOP).png
+rm -rf $(3) && mkdir -p $(3) && \
+for view in odb def gds v spef sdc; do cp $(1)/6_final.$$view $(3)/$(TOP).$$view || exit 1; done && \
+QT_QPA_PLATFORM=offscreen $(VIEWER) FLOW_VARIANT=$(2) $(4) run RUN_SCRIPT=$(abspath flow/routed_image.tcl) \
+  RUN_LOG_NAME_STEM=6_image ROUTED_IMAGE=$(abspath $(3))/$(TOP).png
 endef
 
 final: route
@@ -161,19 +161,19 @@ final: route
 	@if $(STAGE_TODO); then \
 	  $(STAGE_CLOCK) $(PNR) $(PNR_SETTINGS) do-final && \
 	  $(ORFS) do-gds && \
-	  $(call publish_final,$(FLOW_RESULTS),base); \
+	  $(call publish_final,$(FLOW_RESULTS),base,$(BASE_DIR)); \
 	fi
 	$(call stage_done,final)
 	@cat $(FLOW_REPORTS)/6_final_summary.rpt $(FLOW_LOGS)/final.time
 
-WITHDRAWN_CHECK_FILES += $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).gds
+WITHDRAWN_CHECK_FILES += $(BASE_DIR)/$(TOP).def $(BASE_DIR)/$(TOP).gds
 
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
 
 # Hold repair on the routed database as its own flow variant. Its final
-# report and GDS then replace the views in FINAL_DIR.
+# report and GDS then replace the views in BASE_DIR.
 ECO_INPUTS     = flow/eco.tcl $(FINAL_INPUTS)
 ECO_RESULTS    = $(FLOW_BUILD)/results/asap7/$(TOP)/eco
 ECO_REPORTS    = $(FLOW_BUILD)/reports/asap7/$(TOP)/eco
@@ -191,7 +191,7 @@ eco: final
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	  $(PNR) $(PNR_SETTINGS) FLOW_VARIANT=eco do-6_report && \
 	  $(ORFS) FLOW_VARIANT=eco do-gds && \
-	  $(call publish_final,$(ECO_RESULTS),eco); \
+	  $(call publish_final,$(ECO_RESULTS),eco,$(BASE_DIR)); \
 	fi
 	$(call stage_done,eco)
 	@cat $(ECO_REPORTS)/6_final_summary.rpt $(ECO_LOGS)/eco.time
@@ -210,13 +210,20 @@ VIEWS_SETTINGS     = NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)
                      VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
                      VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
                      VIEWS_MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc
-VIEWS_SCRIPT       = $(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
+VIEWS_SCRIPT       = $(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
 
 # Each corner's model is written in a session of its own. With several
-# corners loaded, the fast model takes the slow clock-to-output.
-views: eco
+# corners loaded, the fast model takes the slow clock-to-output. The abstract
+# is the base database's. The ECO changes no pin or wire, and its own
+# abstract must differ only by blockages on the RVT implant layers, which no
+# router reads.
+views: vt
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract \
+	  VIEWS_ODB=$(abspath $(BASE_DIR))/$(TOP).odb
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_eco_abstract VIEWS_STEP=abstract VIEWS_DIR=$(abspath $(VIEWS_WORK))
+	awk '/^ *LAYER RVT[NP] ;/ { skip = 1; next } skip && /^ *RECT/ { next } { skip = 0; print }' \
+	  $(VIEWS_WORK)/$(TOP).lef | cmp - $(VIEWS_DIR)/$(TOP).lef
 	for mode in func shift; do \
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$mode VIEWS_STEP=constraints VIEWS_MODE=$$mode \
 	    VIEWS_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
@@ -225,7 +232,7 @@ views: eco
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner VIEWS_STEP=model VIEWS_CORNER=$$corner \
 	    VIEWS_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)' || exit 1; \
 	done
-	$(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
+	$(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
 	  VIEWS_SCAN_DEF=$(abspath $(VIEWS_DIR))/$(TOP)_scan.def VIEWS_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 	for view in odb def gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
 	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(VIEWS_DIR)/memory_list.mk
@@ -233,7 +240,7 @@ views: eco
 
 # Every part runs, so that one report lists all failing views.
 VIEWS_CHECK_PARTS  = abstract netlist func shift scan
-VIEWS_CHECK        = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
+VIEWS_CHECK        = $(VIEWER) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
                      CHECK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_WORK=$(abspath $(VIEWS_WORK))/check \
                      CHECK_MEMORY_LIST=$(abspath $(MEMORY_LIST)) CHECK_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 
@@ -253,7 +260,7 @@ PORT_ARCS          = PORT_ARCS_VIEWS=$(abspath $(VIEWS_DIR)) PORT_ARCS_WORK=$(ab
 
 port-arcs:
 	for step in model layout; do \
-	  $(VIEWER) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
+	  $(VIEWER) $(FINAL_VT) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
 	    RUN_LOG_NAME_STEM=port_arcs_$$step PORT_ARCS_STEP=$$step || exit 1; \
 	done
 	DESIGN_NAME=$(TOP) PORT_ARCS_STEP=table $(PORT_ARCS) PORT_ARCS_DOC=$(PORT_ARCS_DOC) \
