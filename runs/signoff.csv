@@ -16,3 +16,20 @@ lpd,setup_slack_ns,0.0694
 lpd,synth_cells,50708
 lpd,timed_endpoints,46742
 lpd,wire_length_um,543916
+lpd_eco,bench_lines_per_kcycle,1000
+lpd_eco,bench_lookup_latency_cycles,4
+lpd_eco,bench_lookups_per_kcycle,1000
+lpd_eco,bench_offsets_per_cycle,64
+lpd_eco,cell_area_um2,9409.36
+lpd_eco,core_area_um2,31666.4
+lpd_eco,die_area_um2,33254.5
+lpd_eco,excepted_endpoints,0
+lpd_eco,exceptions,2
+lpd_eco,hold_slack_ns,0.012546
+lpd_eco,line_rate_per_kcycle_at_64_offsets,1000
+lpd_eco,period_ns,0.909
+lpd_eco,power_mw,52.891
+lpd_eco,setup_slack_ns,0.035572
+lpd_eco,synth_cells,50708
+lpd_eco,timed_endpoints,46742
+lpd_eco,wire_length_um,543916
