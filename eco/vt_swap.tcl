@@ -1,20 +1,10 @@
 # ==============================================================================
 # vt_swap.tcl -- leakage recovery on the routed database by threshold swap
 # ==============================================================================
-#
-# Reads the released routed database and the sign-off extraction of it, and
-# swaps LVT cells to the RVT cell of the same function and size wherever the
-# timing allows. RVT and LVT cells share footprint and pins, so no cell moves
-# and no wire changes. The clock tree's buffers and gates stay as they are.
-#
-# Margins (ps): setup at the slow corner stays at or above VT_SETUP_FLOOR and
-# hold at the fast corner at or above VT_HOLD_FLOOR; no slew, capacitance or
-# fanout limit is broken that was met before. A swap that breaks one of them
-# is undone.
-#
-# Reports in REPORTS_DIR: vt_census_{before,after}.rpt (cells by threshold
-# and purpose), vt_slack_{before,after}.rpt (histogram of each cell's worst
-# setup slack), vt_swap.rpt (summary) and vt_swaps.txt (every swap).
+
+# RVT and LVT cells share footprint and pins, so a swap moves no cell and
+# changes no wire. The clock tree stays LVT, since the insertion and skew
+# limits rest on it.
 
 # Each corner is timed twice: with the sign-off command's extraction and with
 # the flow's, which goes into the hand-off views. The two differ by up to

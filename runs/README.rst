@@ -6,8 +6,8 @@ Each run that decided something is listed below with the commit whose
 sources it used, and has a short record beside this file. Slack is the
 flow's own, at the slow corner with 5% derates and the specification's
 uncertainty (hold at the fast corner where marked). R03's figures after
-routing come from extracted parasitics. R04's figures are the sign-off
-command's own.
+routing come from extracted parasitics. The figures of the sign-off runs are
+the sign-off command's own.
 
 1. Runs
 =======
@@ -37,6 +37,9 @@ R12  c388234  global route     +58.9           0         +10.0 (fast)   0 edges 
 R12  c388234  hold ECO, final  +64.3           0         +13.2 (fast)   n/a       0             9,409
 R13  e48037c  sign-off         +69.4           0         +12.8 (fast)   0 edges   0 (0 deck)    9,409
 R14  f2246dc  sign-off         +69.4           0         +12.8 (fast)   0 edges   0 (0 deck)    9,409
+R15  e7a5d04  leakage ECO      +33.0           0         +12.7 (fast)   n/a       n/a           9,409
+R16  e7a5d04  sign-off         +35.6           0         +12.5 (fast)   0 edges   0 (0 deck)    9,409
+R17  0571f8a  sign-off         +35.6           0         +12.5 (fast)   0 edges   0 (0 deck)    9,409
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -68,6 +71,12 @@ The records are listed below.
   recorded its figures.
 - ``r14_signoff.rst``: sign-off run from a fresh clone, with the record
   check against R13, and the release run on the same clone.
+- ``r15_leakage_eco.rst``: power and cells of release 1.1, the threshold
+  swap and its tries, before and after, and what limits recovery.
+- ``r16_leakage_signoff.rst``: whole sign-off run of the leakage ECO from a
+  fresh clone, which recorded its figures.
+- ``r17_record_and_release.rst``: second sign-off run with the record check,
+  and the release run, of the leakage ECO.
 
 3. RTL freeze
 =============
