@@ -367,7 +367,90 @@ are set by it. The sixteen macros leak 2.06 mW by their typical view, 96% of
 the block's leakage at the typical corner, so the swap recovers only a small
 part of the total (run R15).
 
-13. Verification
+13. Spare cells
+===============
+
+The block is placed many times on the processor, so a late fix of logic must
+cost metal and via masks only. The base layout therefore carries clusters of
+spare gates, placed and fixed before global placement, with every input tied
+low and every output open. A metal-only ECO connects the gates that it needs
+and leaves the rest tied.
+
+The mix follows the fixes that this block is likely to need. A wrong entry in
+one lane's decode tables takes a term of two to four inputs and an OR into
+the length, repeated in each lane that the fix touches, which is why the
+decode array gets the most clusters. A term in the write queue's ordering or
+in the lookup pick takes an AND-OR or an XOR compare. An inverted or gated
+select takes an inverter and a NAND or NOR. A register added in a control
+path takes a flip-flop, and a new wire of some length takes a buffer. Each
+cluster holds the cells listed below, all LVT and of the drive that the
+logic around them mostly uses.
+
+=============  ======  ===================================================
+Cell           Count   Typical use
+=============  ======  ===================================================
+INVx2          2       inverted select, polarity of a new term
+NAND2x1        2       gated select, term of two inputs
+NOR2x1         2       gated select, term of two inputs
+AND2x2         1       enable of a new term
+OR2x2          1       OR of a new term into a decoded field
+AOI21x1        1       AND-OR term with an inverted output
+OAI21x1        1       OR-AND term with an inverted output
+AOI22x1        1       two-way select, two product terms
+XOR2x1         1       compare of an age, slot or bank bit
+NAND3x1        1       term of three inputs
+DFFHQNx1       1       register added in a control path
+BUFx4f         1       buffer for a long new wire
+TIELOx1        2       ties for the cluster's inputs
+=============  ======  ===================================================
+
+A cluster holds 16 spare gates and two tie cells in two adjacent rows, about
+3.5 um wide and 1.75 um2 of cell area. The clusters sit on a grid over every
+part of the standard-cell area, denser in the west part and the channels,
+where the logic is densest, as listed below. The distance is the largest
+Manhattan distance from the centre of a logic cell in the region to the
+nearest complete cluster.
+
+=====================================  ========  =============  ========  =============
+Region                                 Clusters  Pitch (um)     Spares    Distance (um)
+=====================================  ========  =============  ========  =============
+Decode array (west, 2 columns)         22        16.3 x 16.0    352       at most 15
+Start chains (west, 1 column)          11        16.3 x 16.0    176       at most 15
+Pin channel of lanes 0 and 1           11        16.0           176       at most 15
+Pin channel of lanes 2 and 3           11        16.0           176       at most 15
+Strip south of the array               16        18.1 x 21.3    256       at most 19
+Pick fence                             1         one            16        at most 19
+Total                                  72                       1,152
+=====================================  ========  =============  ========  =============
+
+The west part is split into the decode array and the start chains at two
+thirds of its width. The 1,152 spares and 144 tie cells are about 1.9% of the
+61,000 standard cells, and they take about 130 um2, 1.4% of the standard-cell
+area and 0.4 points of utilization. Every spare and tie cell is named
+``spare_<region>_<cluster>_<kind>_<n>`` (for example
+``spare_decode_07_nand2_1``), and its tie nets ``spare_<region>_<cluster>_lo_<n>``,
+so that an ECO script, the frozen check and the equivalence check find them
+by the prefix ``spare_``.
+
+Each input is tied through one of the cluster's two tie cells and never to a
+rail, so that a metal-only change can cut it free. The tie cells are shared
+within the cluster only. The spare registers' clocks hang on the clock tree
+in the base, so that a register added later is balanced with the others. The
+72 clock pins cost about 0.1 mW of clock power at the typical corner, against
+a skew of 10 ps or more at the new register if its clock were joined later.
+The spare registers stay out of the scan chains, which keep their lengths, so
+a register added by an ECO is not covered by the scan test.
+
+The spares are LVT and the leakage ECO leaves them so, since a metal-only
+change cannot change a threshold, and a fix that lands on a critical path
+needs the fast cells. They leak about 20 uW at SS 100 C, under 1% of the
+block. No repair, hold buffer or ECO may move, resize or use a spare. The
+flow marks them as not to be touched, and a project script checks after the
+layout that every planned spare is present at its planned place with every
+input on a tie net of its own cluster and no load on its output, and that
+each region keeps the distance above.
+
+14. Verification
 ================
 
 The interface specification and a SystemVerilog reference model come first.
