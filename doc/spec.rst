@@ -399,13 +399,14 @@ OAI21x1        1       OR-AND term with an inverted output
 AOI22x1        1       two-way select, two product terms
 XOR2x1         1       compare of an age, slot or bank bit
 NAND3x1        1       term of three inputs
+NOR3x1         1       term of three inputs, either polarity
 DFFHQNx1       1       register added in a control path
 BUFx4f         1       buffer for a long new wire
 TIELOx1        2       ties for the cluster's inputs
 =============  ======  ===================================================
 
 A cluster holds 16 spare gates and two tie cells in two adjacent rows, about
-3.5 um wide and 1.75 um2 of cell area. The clusters sit on a grid over every
+4 um wide and 1.9 um2 of cell area. The clusters sit on a grid over every
 part of the standard-cell area, denser in the west part and the channels,
 where the logic is densest, as listed below. The distance is the largest
 Manhattan distance from the centre of a logic cell in the region to the
@@ -424,9 +425,9 @@ Total                                  72                       1,152
 =====================================  ========  =============  ========  =============
 
 The west part is split into the decode array and the start chains at two
-thirds of its width. The 1,152 spares and 144 tie cells are about 1.9% of the
-61,000 standard cells, and they take about 130 um2, 1.4% of the standard-cell
-area and 0.4 points of utilization. Every spare and tie cell is named
+thirds of its width. The 1,152 spares are about 1.8% of the 62,000 standard
+cells, and with their 144 tie cells they take about 145 um2, 1.5% of the
+standard-cell area and half a point of utilization. Every spare and tie cell is named
 ``spare_<region>_<cluster>_<kind>_<n>`` (for example
 ``spare_decode_07_nand2_1``), and its tie nets ``spare_<region>_<cluster>_lo_<n>``,
 so that an ECO script, the frozen check and the equivalence check find them

@@ -88,6 +88,7 @@ proc purpose { inst tree } {
   set name [$inst getName]
   set mname [[$inst getMaster] getName]
   if { [[$inst getMaster] getType] eq "BLOCK" } { return macro }
+  if { [string match spare_* $name] } { return spare }
   if { [dict exists $tree $name] } { return clock_tree }
   if { [regexp {^(SDF|DFF|DHL|DLL)} $mname] } { return register }
   if { [string match hold* $name] } { return hold_buffer }
@@ -130,7 +131,7 @@ proc inst_slack { inst min_max } {
 # Reports
 # ------------------------------------------------------------------------------
 
-set purposes {logic register hold_buffer repair_buffer clock_tree macro}
+set purposes {logic register hold_buffer repair_buffer clock_tree spare macro}
 set bins     {0 10 20 30 50 100 150 200 300 500}
 
 proc census { file tree purposes } {
@@ -227,7 +228,8 @@ foreach inst [$block getInsts] {
   if { ![timed $inst] } { continue }
   set mname [[$inst getMaster] getName]
   if { [vt_of $mname] ne $from_tag } { continue }
-  if { [purpose $inst $tree] eq "clock_tree" } { continue }
+  # Spares stay LVT, since a metal-only ECO can't change a threshold.
+  if { [purpose $inst $tree] in {clock_tree spare} } { continue }
   regsub "_$from_tag\$" $mname "_$to_tag" twin
   if { [sta::find_liberty_cell $twin] == "NULL" || [$db findMaster $twin] == "NULL" } { continue }
   set s [inst_slack $inst max]

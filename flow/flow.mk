@@ -77,7 +77,7 @@ floorplan: $(SYNTH_NETLIST) $(SYNTH_SDC)
 # ------------------------------------------------------------------------------
 
 place: floorplan
-	$(call stage_changed,place,floorplan,flow/place_guide.tcl flow/scan_stitch.tcl flow/place_repair.tcl)
+	$(call stage_changed,place,floorplan,flow/place_guide.tcl flow/spares.tcl flow/scan_stitch.tcl flow/place_repair.tcl)
 	@if $(STAGE_TODO); then $(PNR) do-place; fi
 	$(call stage_done,place)
 

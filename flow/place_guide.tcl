@@ -147,3 +147,10 @@ if { [llength $padded] == 0 } {
 }
 set_placement_padding -instances $padded -left 2 -right 2
 utl::info FLW 995 "Queue choice: [llength $padded] cells padded by two sites a side"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The clusters go in once the pick fence stands, since one of them lies in it.
+source [file join [file dirname [info script]] spares.tcl]

@@ -271,16 +271,22 @@ foreach entry [lsort -integer -index 0 $fill_data_y] {
 # Scan
 # ------------------------------------------------------------------------------
 
+# Spare registers stay out of the chains by plan.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match SDFH* $master] } {
     dict set scan_flops [$inst getName] 0
   } elseif { [regexp {^(DFF|SDF|DHL|DLL)} $master] } {
-    fail "flop [$inst getName] is $master, not a scan flop"
+    if { [string match spare_* [$inst getName]] && [string match DFFHQN* $master] } {
+      incr spare_flops
+    } else {
+      fail "flop [$inst getName] is $master, not a scan flop"
+    }
   }
 }
-pass "[dict size $scan_flops] scan flops"
+pass "[dict size $scan_flops] scan flops, $spare_flops spare flops out of the chains"
 
 # Scan enable reaches every SE pin through buffers and pairs of inverters
 set reached [dict create]
