@@ -20,6 +20,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/picture.mk
 include scripts/leakage.mk
+include scripts/spares.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -46,14 +47,14 @@ ci-function:
 # Corpus, memory list and the withdrawn-shape check's own cases
 ci-sources:
 	tclsh tests/cases/gen_corpus.tcl -check $(BUILD)/corpus-check
-	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest
+	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest check-spares-selftest
 
 # Full-size flow through detailed routing and both ECOs, their checks, early
 # sign-off on the placed layout and equivalence of the final netlist
 ci-layout:
 	$(MAKE) synth
 	$(MAKE) vt
-	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss
+	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss check-spares
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 
@@ -70,7 +71,7 @@ check-flow:
 signoff:
 	$(MAKE) synth
 	$(MAKE) views
-	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss
+	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss check-spares
 	$(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
 	$(MAKE) scan-sim xprop-sim
 	tclsh scripts/check_slvt.tcl $(FINAL_DIR)/$(TOP).def

@@ -236,6 +236,7 @@ views: vt
 	  VIEWS_SCAN_DEF=$(abspath $(VIEWS_DIR))/$(TOP)_scan.def VIEWS_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 	for view in odb def gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
 	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(VIEWS_DIR)/memory_list.mk
+	$(MAKE) --no-print-directory check-spares SPARE_LIST=$(abspath $(VIEWS_DIR))/$(TOP)_spares.csv
 	$(MAKE) --no-print-directory views-check
 
 # Every part runs, so that one report lists all failing views.

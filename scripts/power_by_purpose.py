@@ -9,7 +9,8 @@
 # in its folder (power/instances.tsv) and sums internal, switching and leakage
 # power by purpose and by threshold. Purposes follow the instance and cell
 # names: clock tree (clkbuf*, ICG*), registers, hold buffers (hold*), repair
-# buffers, macros, fill and the rest as logic.
+# buffers, spare cells (spare_*) and their tie cells, macros, fill and the
+# rest as logic.
 
 import csv
 import re
@@ -20,12 +21,15 @@ REPAIR = re.compile(r"(rebuffer|split|load_slew|max_cap|max_length|wire|input|ou
 REGISTER = re.compile(r"(SDF|DFF|DHL|DLL)")
 FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
-ORDER = ("logic", "register", "hold_buffer", "repair_buffer", "clock_tree", "macro", "fill")
+ORDER = ("logic", "register", "hold_buffer", "repair_buffer", "clock_tree", "spare", "spare_tie", "macro",
+         "fill")
 
 
 def purpose(instance, cell):
     if cell.startswith("fakeram"):
         return "macro"
+    if instance.startswith("spare_"):
+        return "spare_tie" if cell.startswith("TIE") else "spare"
     if instance.startswith("clkbuf") or cell.startswith("ICG"):
         return "clock_tree"
     if REGISTER.match(cell):
