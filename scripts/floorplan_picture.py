@@ -40,6 +40,7 @@ SKIPPED_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 MACRO_FILL = (236, 232, 220)
 INK = (40, 40, 40)
+SPARE_FILL = (255, 214, 0)
 PIN_SIDES = [
     ("fill_",     "FILL_*",     (52, 160, 84)),
     ("lookup_",   "LOOKUP_*",   (210, 52, 64)),
@@ -51,6 +52,11 @@ PIN_SIDES = [
 
 # Nets wider than this (clock, reset, scan enable) say nothing about a unit
 VOTE_FANOUT = 24
+
+# Spare gates and their tie cells, spare_<region>_<NN>_<kind>_<i>, grouped by
+# <region>_<NN>. A cluster is a few pixels wide, so it is drawn as a marker.
+SPARE_NAME = re.compile(r"spare_([A-Za-z]\w*?_\d+)_[A-Za-z0-9]+_\d+$")
+SPARE_MARKER = 9
 
 # ------------------------------------------------------------------------------
 # LEF and DEF
@@ -190,6 +196,7 @@ def assign_units(cells, nets):
 def cell_groups(components, sizes, nets):
     cells = {}
     macros = []
+    clusters = defaultdict(list)
     unknown = set()
     for name, master, x, y, orient in components:
         if master.startswith(SKIPPED_MASTERS):
@@ -203,6 +210,11 @@ def cell_groups(components, sizes, nets):
         box = (x, y, width, height)
         if block:
             macros.append((name, box))
+        elif name.startswith("spare_"):
+            spare = SPARE_NAME.match(name)
+            if spare is None:
+                sys.exit("floorplan_picture: spare cell name not understood: " + name)
+            clusters[spare.group(1)].append(box)
         else:
             cells[name] = box
     if unknown:
@@ -215,7 +227,7 @@ def cell_groups(components, sizes, nets):
         if group not in ("clock", "hold", "buffer"):
             group = unit[name] or "other"
         groups[name] = group
-    return cells, groups, macros
+    return cells, groups, macros, clusters
 
 # ------------------------------------------------------------------------------
 # Drawing
@@ -250,6 +262,11 @@ class Canvas:
         self.box(left, bottom - width, right, bottom, colour)
         self.box(left, top, left + width, bottom, colour)
         self.box(right - width, top, right, bottom, colour)
+
+    def marker(self, x, y, size, colour):
+        half = size // 2
+        self.box(x - half, y - half, x + half + 1, y + half + 1, INK)
+        self.box(x - half + 1, y - half + 1, x + half, y + half, colour)
 
     def text(self, text, x, y, height, colour=INK, anchor="left", vertical=False):
         alpha = text_alpha(text, height, vertical)
@@ -312,7 +329,7 @@ MARGIN = {"left": 48, "top": 56, "right": 112, "bottom": 20}
 LEGEND_WIDTH = 210
 
 
-def draw(layout, cells, groups, macros, path):
+def draw(layout, cells, groups, macros, clusters, path):
     die_left, die_bottom, die_right, die_top = layout["die"]
     scale = DIE_HEIGHT / (die_top - die_bottom)
     die_width = int(round((die_right - die_left) * scale))
@@ -359,6 +376,15 @@ def draw(layout, cells, groups, macros, path):
             middle = (x0 + x1) // 2
             canvas.text("BANK " + indices[0], middle, (y0 + y1) // 2 - 9, 9, anchor="centre")
             canvas.text("LANE " + indices[1], middle, (y0 + y1) // 2 + 9, 9, anchor="centre")
+
+    # Spare clusters, centred on their bounding box
+    dbu = layout["dbu"]
+    for boxes in clusters.values():
+        x0 = min(x for x, _, _, _ in boxes)
+        x1 = max(x + width * dbu for x, _, width, _ in boxes)
+        y0 = min(y for _, y, _, _ in boxes)
+        y1 = max(y + height * dbu for _, y, _, height in boxes)
+        canvas.marker(to_x((x0 + x1) / 2), to_y((y0 + y1) / 2), SPARE_MARKER, SPARE_FILL)
 
     canvas.frame(left - 1, top - 1, left + die_width + 1, top + DIE_HEIGHT + 1, INK)
 
@@ -434,6 +460,10 @@ def draw(layout, cells, groups, macros, path):
         canvas.frame(x, y + 4, x + 15, y + 10, INK)
         canvas.text("PICK FENCE", x + 22, y + 2, 10)
         y += 22
+    if clusters:
+        canvas.marker(x + 7, y + 7, SPARE_MARKER, SPARE_FILL)
+        canvas.text("SPARE CLUSTERS (%d)" % len(clusters), x + 22, y + 2, 10)
+        y += 22
     y += 12
     canvas.text("LIGHTER SHADE", x, y, 10)
     canvas.text("LOWER DENSITY", x, y + 16, 10)
@@ -460,14 +490,16 @@ def main():
 
     sizes = read_lef_sizes(lefs)
     layout = read_def(args.def_path)
-    cells, groups, macros = cell_groups(layout["components"], sizes, layout["nets"])
-    draw(layout, cells, groups, macros, args.png_path)
+    cells, groups, macros, clusters = cell_groups(layout["components"], sizes, layout["nets"])
+    draw(layout, cells, groups, macros, clusters, args.png_path)
 
     tally = Counter(groups.values())
     print("floorplan_picture: %d cells, %d macros, %d pins -> %s"
           % (len(cells), len(macros), len(layout["pins"]), args.png_path))
     for key, label, _ in GROUPS:
         print("  %-22s %6d" % (label.lower(), tally[key]))
+    print("  %-22s %6d" % ("spare clusters", len(clusters)))
+    print("  %-22s %6d" % ("spare cells", sum(len(boxes) for boxes in clusters.values())))
 
 
 if __name__ == "__main__":
