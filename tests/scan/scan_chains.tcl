@@ -105,10 +105,16 @@ array set net_of {}
 array set loads {}
 set scan_flops {}
 set other_flops {}
+set spare_flops 0
 set macros {}
 foreach instance $instances {
   lassign $instance master name pins
   set master_of($name) $master
+  # Spare flops stay off the chains by plan.
+  if { [string match spare_* $name] && [string match DFFHQN* $master] } {
+    incr spare_flops
+    continue
+  }
   if { [regexp {^(DFF|SDFL|DHL|DLL)} $master] } {
     lappend other_flops "$name ($master)"
   } elseif { [string match SDFH* $master] } {
@@ -129,7 +135,7 @@ foreach instance $instances {
     }
   }
 }
-puts "netlist: [llength $instances] instances, [llength $scan_flops] scan flops, [llength $macros] macros"
+puts "netlist: [llength $instances] instances, [llength $scan_flops] scan flops, $spare_flops spare flops, [llength $macros] macros"
 if { [llength $other_flops] > 0 } {
   stop "[llength $other_flops] flops are not scan flops, such as [join [lrange $other_flops 0 2] {, }]"
 }
