@@ -34,6 +34,7 @@ View                      Content
 ``lpd_shift.sdc``         constraints of mode ``shift``, resolved on the routed block
 ``lpd_scan.def``          scan chains in shift order (section 8)
 ``memory_list.mk``        memory list generated from the kit, without ``fakeram_256x128``
+``lpd_spares.csv``        spare cells with their places and tie nets (section 11)
 ========================  ===============================================================
 
 The leakage ECO changes cells' thresholds only, so the Liberty models, the GDS
@@ -267,3 +268,44 @@ Standard-cell area (um2)         7,501.1      6,616.0
 ===============================  ===========  ===========
 
 No layout has been made at 32 offsets.
+
+11. Metal-only ECOs
+===================
+
+The layout carries 72 clusters of spare cells for changes of logic after
+tape-out, as the specification's section on spare cells plans them. A
+metal-only change may add and remove signal wires and vias on M2 to M7 and
+V1 to V7. It keeps every cell in its place with its master and threshold,
+the cells' own M1 shapes, V0 and the layers below, and the grid on M5 to M9
+with its vias. A spare is taken into use by cutting its input from the
+cluster's tie net and wiring it to the logic. Inputs that the change does not
+use stay tied.
+
+``make views`` writes ``lpd_spares.csv`` from the routed DEF with
+``scripts/check_spares.py``, which also checks the provision. It lists every
+spare and tie cell with its master, kind, region, cluster, placement and the
+nets on its inputs and output. Every cluster holds two inverters, two NAND2,
+two NOR2, one each of AND2, OR2, AOI21, OAI21, AOI22, XOR2, NAND3, NOR3 and
+BUFx4f, a flip-flop and two tie cells, all LVT. The spare flip-flops are
+clocked by the ungated clock tree and are on no scan chain, so a register
+that a change adds runs every cycle and is not covered by the scan test. The
+clusters and the logic that a change in each region can reach are listed
+below, with the largest distance from a logic cell of the region to a
+complete cluster in the layout of run R19.
+
+===============================  ========  ===============================================  =============
+Region                           Clusters  Logic there                                      Distance (um)
+===============================  ========  ===============================================  =============
+Decode array                     22        length decoders of the 64 offsets                14.6
+Start chains                     11        chain logic of each 16-byte segment              13.8
+Pin channel of lanes 0 and 1     11        bank multiplexers, L3, W1 and hold buffers       10.9
+Pin channel of lanes 2 and 3     11        bank multiplexers, L3, W1 and hold buffers       10.9
+Strip south of the array         16        write queue, lookup stages L0, L1 and L4         18.3
+Pick fence                       1         lookup pick, its selects, response registers     13.9
+===============================  ========  ===============================================  =============
+
+The decoders lie in byte order from north to south, so a fix in the decode
+tables that is repeated for several offsets uses the clusters beside each
+offset's band. The spares are excluded from the leakage ECO and from
+every repair, and the clusters' places are fixed, so the list holds for every
+later release built from these scripts.

@@ -444,8 +444,8 @@ a register added by an ECO is not covered by the scan test.
 
 The spares are LVT and the leakage ECO leaves them so, since a metal-only
 change cannot change a threshold, and a fix that lands on a critical path
-needs the fast cells. They leak about 20 uW at SS 100 C, under 1% of the
-block. No repair, hold buffer or ECO may move, resize or use a spare. The
+needs the fast cells. They leak about 15 uW at SS 100 C, 0.6% of the
+block (run R18). No repair, hold buffer or ECO may move, resize or use a spare. The
 flow marks them as not to be touched, and a project script checks after the
 layout that every planned spare is present at its planned place with every
 input on a tie net of its own cluster and no load on its output, and that
