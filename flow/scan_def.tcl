@@ -84,7 +84,7 @@ if { $chains == 0 } {
 set problems {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     incr scan_flops
   }
 }

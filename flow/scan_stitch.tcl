@@ -11,9 +11,10 @@ set chains $::env(LPD_SCAN_CHAINS)
 # Chain sizes and regions
 # ------------------------------------------------------------------------------
 
+# Spare flops stay off the chains until an ECO takes them into use.
 set flops {}
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }

@@ -12,7 +12,7 @@ set core  [$block getCoreArea]
 
 # kind master; the tie cell of a row drives every input of that row
 set spare_rows {
-  { {tielo TIELOx1} {dff DFFHQNx1} {xor2 XOR2x1} {nand3 NAND3x1} {aoi22 AOI22x1}
+  { {tielo TIELOx1} {dff SDFHx1} {xor2 XOR2x1} {nand3 NAND3x1} {aoi22 AOI22x1}
     {aoi21 AOI21x1} }
   { {tielo TIELOx1} {buf BUFx4f} {oai21 OAI21x1} {nand2 NAND2x1} {nand2 NAND2x1}
     {nor2 NOR2x1} {nor2 NOR2x1} {nor3 NOR3x1} {and2 AND2x2} {or2 OR2x2} {inv INVx2} {inv INVx2} }

@@ -276,14 +276,12 @@ set scan_flops [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] } {
+  if { [string match spare_* [$inst getName]] && [string match SDFH* $master] } {
+    incr spare_flops
+  } elseif { [string match SDFH* $master] } {
     dict set scan_flops [$inst getName] 0
   } elseif { [regexp {^(DFF|SDF|DHL|DLL)} $master] } {
-    if { [string match spare_* [$inst getName]] && [string match DFFHQN* $master] } {
-      incr spare_flops
-    } else {
-      fail "flop [$inst getName] is $master, not a scan flop"
-    }
+    fail "flop [$inst getName] is $master, not a scan flop"
   }
 }
 pass "[dict size $scan_flops] scan flops, $spare_flops spare flops out of the chains"

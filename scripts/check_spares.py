@@ -26,7 +26,7 @@ CLUSTER_MIX = (
     ("xor2",   1,  "XOR2x"),
     ("nand3",  1,  "NAND3x"),
     ("nor3",   1,  "NOR3x"),
-    ("dff",    1,  "DFFHQNx"),
+    ("dff",    1,  "SDFHx"),
     ("tielo",  2,  "TIELOx"),
 )
 MIX_COUNT = {kind: count for kind, count, _ in CLUSTER_MIX}
@@ -631,7 +631,7 @@ def net_of(layout, instance, pin):
     return layout.pin_net.get((instance, pin))
 
 
-def check_connections(tally, plan, by_name, layout, macros, tied_ok):
+def check_connections(tally, plan, by_name, layout, macros, tied_ok, used):
     say()
     say("3. Connections")
     say()
@@ -640,7 +640,8 @@ def check_connections(tally, plan, by_name, layout, macros, tied_ok):
     say("   on a driven net that is not a tie net, so that it hangs on the clock tree.")
     say("   A spare output must be open or on a net without loads or ports, and a")
     say("   tie cell must drive at least one spare input of its own cluster and")
-    say("   nothing else.")
+    say("   nothing else. Spares that an ECO lists as taken into use are exempt")
+    say("   from the input and output rules, and their clusters no longer count.")
     say()
 
     def is_tie(instance):
@@ -658,12 +659,17 @@ def check_connections(tally, plan, by_name, layout, macros, tied_ok):
         inputs, clocks, outputs = pins_by_role(macro)
         tied = True
 
+        if name in used:
+            tally.item(f"{name} taken into use", [])
+            continue
+
         if row["kind"] == TIE_KIND:
             for pin in outputs:
                 net = net_of(layout, name, pin)
                 loads = [] if net is None else [c for c in layout.nets[net] if c != (name, pin)]
                 problems = []
-                if not loads:
+                if not loads and not any(other["instance"] in used for other in plan
+                                         if other["cluster"] == cluster):
                     problems.append("drives nothing")
                 foreign = []
                 for load in loads:
@@ -737,7 +743,7 @@ def check_connections(tally, plan, by_name, layout, macros, tied_ok):
 # Reach of the clusters
 # ------------------------------------------------------------------------------
 
-def check_reach(tally, plan, clusters, regions, layout, macros, complete):
+def check_reach(tally, plan, clusters, regions, layout, macros, complete, judged=True):
     say()
     say("4. Reach of the clusters")
     say()
@@ -813,6 +819,11 @@ def check_reach(tally, plan, clusters, regions, layout, macros, complete):
         elif count and largest > region["limit"] + 1e-9:
             problems.append(f"largest distance {largest:.2f} um ({cell}), "
                             f"limit {region['limit']:.2f} um")
+        if not judged:
+            # The plan's distances hold for the base, before any spare is used.
+            for problem in problems:
+                say(f"   note: region {region['name']}: {problem}, not judged with spares in use")
+            problems = []
         tally.item(f"region {region['name']} reach", problems)
     if outside:
         tally.item(f"region {OUTSIDE}", [f"logic cells in no region box: {len(outside)} "
@@ -931,7 +942,18 @@ def run(arguments):
     tied_ok = set()
     check_plan(tally, plan, regions, by_name, clusters)
     check_placement(tally, plan, layout, placed_ok)
-    check_connections(tally, plan, by_name, layout, macros, tied_ok)
+    used = set()
+    if arguments.used:
+        try:
+            with open(arguments.used) as file:
+                used = {line.split("#")[0].strip() for line in file} - {""}
+        except OSError as error:
+            raise ReadError(f"cannot read the list of spares in use {arguments.used}: {error}")
+        unknown_used = sorted(used - set(by_name))
+        if unknown_used:
+            raise ReadError(f"spares in use but not in the plan: {' '.join(unknown_used[:10])}")
+        say(f"  in use   {arguments.used} ({len(used)} spares)")
+    check_connections(tally, plan, by_name, layout, macros, tied_ok, used)
 
     complete = set()
     for cluster, rows in clusters.items():
@@ -943,7 +965,7 @@ def run(arguments):
         if all(row["instance"] in placed_ok for row in rows) and \
                 all(row["instance"] in tied_ok for row in rows if row["kind"] != TIE_KIND):
             complete.add(cluster)
-    check_reach(tally, plan, clusters, regions, layout, macros, complete)
+    check_reach(tally, plan, clusters, regions, layout, macros, complete, judged=not used)
     summary(plan, regions, layout, macros)
 
     if arguments.list:
@@ -967,6 +989,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeatable")
     parser.add_argument("--report", help="copy of the output")
     parser.add_argument("--list", help="spare list for hand-off (CSV)")
+    parser.add_argument("--used", help="spares that an ECO takes into use, one name a line")
     arguments = parser.parse_args()
     if not arguments.lef:
         parser.error("give at least one --lef")

@@ -612,7 +612,7 @@ if { $part eq "scan" } {
   }
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] } {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
       lappend scan_flops [string map {\\ ""} [$inst getName]]
     }
   }

@@ -27,7 +27,9 @@ check-spares:
 # ------------------------------------------------------------------------------
 
 # The good layout must pass. Each planted fault must exit 1 with a FAIL line
-# that names it, and a missing plan must stop the check with 2.
+# that names it, and a missing plan must stop the check with 2. A floating
+# input passes once its spare is listed as in use, and a listed spare that
+# the plan lacks stops the check.
 SPARE_CASES     = $(BUILD)/spare-cases
 SPARE_CASE      = $(CHECK_SPARES) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
@@ -57,4 +59,10 @@ check-spares-selftest:
 	  --def $(SPARE_CASES)/spares_good.def $$plan \
 	  --regions $(SPARE_CASES)/spares_regions_tight.csv && \
 	check 2 '' --def $(SPARE_CASES)/spares_good.def $$regions \
-	  --plan $(SPARE_CASES)/missing_plan.csv
+	  --plan $(SPARE_CASES)/missing_plan.csv && \
+	printf 'spare_strip_00_aoi21_0\n' > $(SPARE_CASES)/used.txt && \
+	printf 'spare_strip_99_aoi21_0\n' > $(SPARE_CASES)/used_unknown.txt && \
+	check 0 '' --def $(SPARE_CASES)/spares_floating.def $$plan $$regions \
+	  --used $(SPARE_CASES)/used.txt && \
+	check 2 '' --def $(SPARE_CASES)/spares_good.def $$plan $$regions \
+	  --used $(SPARE_CASES)/used_unknown.txt

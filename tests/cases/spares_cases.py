@@ -29,6 +29,7 @@ CELLS = {
     "NAND3x1_ASAP7_75t_L":  (11, ["A", "B", "C"], "Y"),
     "NOR3x1_ASAP7_75t_L":   (11, ["A", "B", "C"], "Y"),
     "DFFHQNx1_ASAP7_75t_L": (20, ["D"], "QN"),
+    "SDFHx1_ASAP7_75t_L":   (25, ["D", "SE", "SI"], "QN"),
     "TIELOx1_ASAP7_75t_L":  (3,  [], "L"),
 }
 
@@ -39,7 +40,7 @@ SPARE_KINDS = (
     ("aoi21", "AOI21x1_ASAP7_75t_L", 1), ("oai21", "OAI21x1_ASAP7_75t_L", 1),
     ("aoi22", "AOI22x1_ASAP7_75t_L", 1), ("xor2", "XOR2x1_ASAP7_75t_L", 1),
     ("nand3", "NAND3x1_ASAP7_75t_L", 1), ("nor3", "NOR3x1_ASAP7_75t_L", 1),
-    ("dff", "DFFHQNx1_ASAP7_75t_L", 1),
+    ("dff", "SDFHx1_ASAP7_75t_L", 1),
     ("tielo", "TIELOx1_ASAP7_75t_L", 2),
 )
 

@@ -111,7 +111,7 @@ foreach instance $instances {
   lassign $instance master name pins
   set master_of($name) $master
   # Spare flops stay off the chains by plan.
-  if { [string match spare_* $name] && [string match DFFHQN* $master] } {
+  if { [string match spare_* $name] && [string match SDFH* $master] } {
     incr spare_flops
     continue
   }
