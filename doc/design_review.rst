@@ -65,3 +65,30 @@ DR-14  moderate  The disassembler prints WAIT and a following    The corpus gene
                  REX from its instruction, so a correct decoder  next instruction
                  would fail the corpus
 =====  ========  ==============================================  ==================================================  ==========================
+
+3. Findings of the spare-cell review
+====================================
+
+The plan of spare cells (the specification's section 13) was reviewed from
+the requirements and the plan alone before its first whole sign-off run.
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+DR-15  serious   The leakage ECO leaves paths at 30 ps of setup  None in the layout: the ECO's 30 ps floor stays as  run R18 (slack histogram)
+                 slack, and one spare gate in series with its    specified. The plan now says that a change must be
+                 wires costs about 30 ps at the slow corner, so  timed before it is taken up, and needs another
+                 a fix there fails setup in metal alone          place or a new layout where the path lacks slack
+DR-16  serious   Spare flops outside the chains that a change    The spare flops are scan flops (SDFHx1) with D, SE  ``make check-floorplan``,
+                 takes into use are not scanned, against full    and SI tied, off the chains; a change passes the    ``make views-check``,
+                 scan, and a non-scan flop cannot be made one    nearest chain through the one it uses by metal      ``make check-spares``
+                 in metal
+DR-17  moderate  The rule that no ECO may use a spare and the    The rule names repair, hold buffers and the         ``make check-spares-selftest``
+                 check's tie and load rules reject the very      threshold swap; the check takes a list of spares
+                 metal-only change the spares are for            in use and exempts them
+DR-18  minor     The distance was not defined, and measured to   Defined to the nearest edge of a complete cluster,  ``make check-spares``
+                 a cluster's centre it exceeds the stated 15     with the region edges stated
+                 and 19 um
+DR-19  minor     Cluster area times 72 did not give the stated   Area stated per cluster with its tie cells and as   run R18
+                 total, and the share's base was not named       a share of the layout's standard-cell area
+=====  ========  ==============================================  ==================================================  ==========================

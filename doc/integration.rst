@@ -286,12 +286,16 @@ use stay tied.
 spare and tie cell with its master, kind, region, cluster, placement and the
 nets on its inputs and output. Every cluster holds two inverters, two NAND2,
 two NOR2, one each of AND2, OR2, AOI21, OAI21, AOI22, XOR2, NAND3, NOR3 and
-BUFx4f, a flip-flop and two tie cells, all LVT. The spare flip-flops are
-clocked by the ungated clock tree and are on no scan chain, so a register
-that a change adds runs every cycle and is not covered by the scan test. The
-clusters and the logic that a change in each region can reach are listed
-below, with the largest distance from a logic cell of the region to a
-complete cluster in the layout of run R19.
+BUFx4f, a scan flip-flop (SDFHx1) and two tie cells, all LVT. The spare
+flip-flops are clocked by the ungated clock tree and held off the scan
+chains with D, SE and SI tied low. A change that takes one into use also
+passes a chain through it, from the QN of a neighbouring flop into its SI
+and from its QN on, and ties its SE to ``scan_enable``, so that full scan
+holds and that chain grows by one flop. The change lists the spares it takes
+into use for ``scripts/check_spares.py`` (``--used``), which then checks the
+rest as before. The clusters and the logic that a change in each region can
+reach are listed below, with the largest distance from a logic cell of the
+region to a complete cluster in the layout of run R19.
 
 ===============================  ========  ===============================================  =============
 Region                           Clusters  Logic there                                      Distance (um)

@@ -210,9 +210,10 @@ carries a skew allowance.
 Each pipeline stage within each 16-byte segment, each queue entry, the
 configuration registers and each macro have a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
-height of the core. Every flop is a scan flop on one of sixteen chains of
-equal length, stitched by placement after the first global placement. Each
-chain takes the flops of a region of the core, and within it the flops behind
+height of the core. Every functional flop is a scan flop on one of sixteen
+chains of equal length, stitched by placement after the first global
+placement, and the spare flops of section 13 are scan flops held off the
+chains. Each chain takes the flops of a region of the core, and within it the flops behind
 one clock gate follow each other, so that few scan links cross between
 gated trees, whose skew in shift mode would need hold buffers. The
 scan ports stand in the RTL with their outputs tied low until the flow
@@ -377,8 +378,8 @@ low and every output open. A metal-only ECO connects the gates that it needs
 and leaves the rest tied.
 
 The mix follows the fixes that this block is likely to need. A wrong entry in
-one lane's decode tables takes a term of two to four inputs and an OR into
-the length, repeated in each lane that the fix touches, which is why the
+the decode tables takes a term of two to four inputs and an OR into the
+length, repeated for each byte offset that the fix touches, which is why the
 decode array gets the most clusters. A term in the write queue's ordering or
 in the lookup pick takes an AND-OR or an XOR compare. An inverted or gated
 select takes an inverter and a NAND or NOR. A register added in a control
@@ -400,17 +401,17 @@ AOI22x1        1       two-way select, two product terms
 XOR2x1         1       compare of an age, slot or bank bit
 NAND3x1        1       term of three inputs
 NOR3x1         1       term of three inputs, either polarity
-DFFHQNx1       1       register added in a control path
+SDFHx1         1       register added in a control path
 BUFx4f         1       buffer for a long new wire
 TIELOx1        2       ties for the cluster's inputs
 =============  ======  ===================================================
 
-A cluster holds 16 spare gates and two tie cells in two adjacent rows, about
-4 um wide and 1.9 um2 of cell area. The clusters sit on a grid over every
+A cluster holds 16 spare cells and two tie cells in two adjacent rows, about
+4 um wide and 2.1 um2 of cell area. The clusters sit on a grid over every
 part of the standard-cell area, denser in the west part and the channels,
-where the logic is densest, as listed below. The distance is the largest
-Manhattan distance from the centre of a logic cell in the region to the
-nearest complete cluster.
+where the logic is densest, as listed below. A region's distance is the
+largest Manhattan distance from the centre of a logic cell in the region to
+the nearest edge of a complete cluster, in any region.
 
 =====================================  ========  =============  ========  =============
 Region                                 Clusters  Pitch (um)     Spares    Distance (um)
@@ -424,32 +425,51 @@ Pick fence                             1         one            16        at mos
 Total                                  72                       1,152
 =====================================  ========  =============  ========  =============
 
-The west part is split into the decode array and the start chains at two
-thirds of its width. The 1,152 spares are about 1.8% of the 62,000 standard
-cells, and with their 144 tie cells they take about 145 um2, 1.5% of the
-standard-cell area and half a point of utilization. Every spare and tie cell is named
-``spare_<region>_<cluster>_<kind>_<n>`` (for example
-``spare_decode_07_nand2_1``), and its tie nets ``spare_<region>_<cluster>_lo_<n>``,
-so that an ECO script, the frozen check and the equivalence check find them
-by the prefix ``spare_``.
+The strip spans the core's width from its south edge to the array's, less
+the macros' halo. The west part spans the core's height above the strip and
+is split into the decode array and the start chains at two thirds of its
+width, and the channels lie between the lanes' halos. The 1,152 spares are
+about 1.8% of the 62,000 standard cells, and with their 144 tie cells they
+take about 150 um2, 1.6% of the standard-cell area of the layout and half a
+point of utilization. Every spare and tie cell
+is named ``spare_<region>_<cluster>_<kind>_<n>`` (for example
+``spare_decode_07_nand2_1``), and the tie nets
+``spare_<region>_<cluster>_lo_<n>``, so that an ECO script, the frozen check
+and the equivalence check find them by the prefix ``spare_``.
 
 Each input is tied through one of the cluster's two tie cells and never to a
 rail, so that a metal-only change can cut it free. The tie cells are shared
-within the cluster only. The spare registers' clocks hang on the clock tree
-in the base, so that a register added later is balanced with the others. The
-72 clock pins cost about 0.1 mW of clock power at the typical corner, against
-a skew of 10 ps or more at the new register if its clock were joined later.
-The spare registers stay out of the scan chains, which keep their lengths, so
-a register added by an ECO is not covered by the scan test.
+within the cluster only, and each drives 15 or 21 inputs. The spare
+registers' clocks hang on the ungated clock tree in the base, so that a
+register added later is balanced with the others. The 72 clock pins cost
+about 0.1 mW of clock power at the typical corner. Tied off, they would cost
+nothing, but a later change would have to hang the new register on a leaf
+net of the tree that was balanced without it. A register that must be gated
+takes its enable through the cluster's AOI22 or AND2 as a hold multiplexer.
+
+The spare registers are scan flops with D, SE and SI tied low, and stay off
+the chains, which keep their lengths. A metal-only change that takes one into
+use also moves it onto the nearest chain, by cutting the link between two
+neighbouring flops and passing it through the spare's SI and QN, so that full
+scan holds. That chain then gets one flop more, and the scan DEF of the views
+is written anew.
 
 The spares are LVT and the leakage ECO leaves them so, since a metal-only
 change cannot change a threshold, and a fix that lands on a critical path
-needs the fast cells. They leak about 15 uW at SS 100 C, 0.6% of the
-block (run R18). No repair, hold buffer or ECO may move, resize or use a spare. The
-flow marks them as not to be touched, and a project script checks after the
-layout that every planned spare is present at its planned place with every
-input on a tie net of its own cluster and no load on its output, and that
-each region keeps the distance above.
+needs the fast cells. They leak about 15 uW at SS 100 C, 0.6% of the block
+(run R18). No repair, hold buffer or threshold swap may move, resize or use a
+spare. The flow marks them as not to be touched, and a project script checks
+after the layout that every planned spare is present at its planned place
+with every input on a tie net of its own cluster and no load on its output,
+and that each region keeps the distance above. A metal-only ECO lists the
+spares that it takes into use, and the script then exempts those from the
+tie and load rules and reports the distances without judging them.
+
+The leakage ECO leaves many paths with only 30 to 50 ps of setup slack at the
+slow corner, and a spare gate in series with its wires costs about 30 ps
+there. A change that adds logic to a path must therefore be timed before it
+is taken up. Where a path lacks the slack, the change needs another place in
+the logic or a new layout, since a threshold cannot be changed in metal.
 
 14. Verification
 ================
