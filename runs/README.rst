@@ -40,9 +40,10 @@ R14  f2246dc  sign-off         +69.4           0         +12.8 (fast)   0 edges 
 R15  e7a5d04  leakage ECO      +33.0           0         +12.7 (fast)   n/a       n/a           9,409
 R16  e7a5d04  sign-off         +35.6           0         +12.5 (fast)   0 edges   0 (0 deck)    9,409
 R17  0571f8a  sign-off         +35.6           0         +12.5 (fast)   0 edges   0 (0 deck)    9,409
-R18  300434d  global route     +47.1           0         +10.0 (fast)   0 edges   n/a           9,474
-R18  300434d  hold ECO, final  +52.1           0         +12.7 (fast)   n/a       0             9,551
-R18  300434d  leakage ECO      +33.0           0         +12.9 (fast)   n/a       n/a           9,551
+R18  300434d  views, stopped   +52.1           0         +12.7 (fast)   0 edges   0             9,551
+R18  8bb217f  global route     +55.1           0         +10.0 (fast)   0 edges   n/a           9,546
+R18  8bb217f  hold ECO, final  +61.3           0         +12.8 (fast)   n/a       0             9,623
+R18  8bb217f  leakage ECO      +33.0           0         +11.5 (fast)   n/a       n/a           9,623
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -80,8 +81,9 @@ The records are listed below.
   fresh clone, which recorded its figures.
 - ``r17_record_and_release.rst``: second sign-off run with the record check,
   and the release run, of the leakage ECO.
-- ``r18_spare_cells.rst``: spare-cell clusters in the base layout, the base
-  and both ECOs rebuilt on it, distances, cells, timing and leakage.
+- ``r18_spare_cells.rst``: spare-cell clusters in the base layout, the first
+  try with plain spare flops, the base and both ECOs rebuilt on it,
+  distances, cells, timing and leakage.
 
 3. RTL freeze
 =============
