@@ -3,33 +3,33 @@ lpd,bench_lines_per_kcycle,1000
 lpd,bench_lookup_latency_cycles,4
 lpd,bench_lookups_per_kcycle,1000
 lpd,bench_offsets_per_cycle,64
-lpd,cell_area_um2,9409.36
+lpd,cell_area_um2,9623.44
 lpd,core_area_um2,31666.4
 lpd,die_area_um2,33254.5
 lpd,excepted_endpoints,0
 lpd,exceptions,2
-lpd,hold_slack_ns,0.012752
+lpd,hold_slack_ns,0.012601
 lpd,line_rate_per_kcycle_at_64_offsets,1000
 lpd,period_ns,0.909
-lpd,power_mw,53.825
-lpd,setup_slack_ns,0.0694
+lpd,power_mw,54.5063
+lpd,setup_slack_ns,0.070629
 lpd,synth_cells,50708
 lpd,timed_endpoints,46742
-lpd,wire_length_um,543916
+lpd,wire_length_um,542348
 lpd_eco,bench_lines_per_kcycle,1000
 lpd_eco,bench_lookup_latency_cycles,4
 lpd_eco,bench_lookups_per_kcycle,1000
 lpd_eco,bench_offsets_per_cycle,64
-lpd_eco,cell_area_um2,9409.36
+lpd_eco,cell_area_um2,9623.44
 lpd_eco,core_area_um2,31666.4
 lpd_eco,die_area_um2,33254.5
 lpd_eco,excepted_endpoints,0
 lpd_eco,exceptions,2
-lpd_eco,hold_slack_ns,0.012546
+lpd_eco,hold_slack_ns,0.011487
 lpd_eco,line_rate_per_kcycle_at_64_offsets,1000
 lpd_eco,period_ns,0.909
-lpd_eco,power_mw,52.891
-lpd_eco,setup_slack_ns,0.035572
+lpd_eco,power_mw,53.5036
+lpd_eco,setup_slack_ns,0.038071
 lpd_eco,synth_cells,50708
 lpd_eco,timed_endpoints,46742
-lpd_eco,wire_length_um,543916
+lpd_eco,wire_length_um,542348
