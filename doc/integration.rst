@@ -38,12 +38,12 @@ View                      Content
 ========================  ===============================================================
 
 The leakage ECO changes cells' thresholds only, so the Liberty models, the GDS
-and the netlist differ from release 1.1's while the LEF and the parasitics do
-not. The LEF is written from the base database, and the ECO's own abstract
+and the netlist differ from the base database's while the LEF and the
+parasitics do not. The LEF is written from the base database, and the ECO's own abstract
 must equal it but for blockages on the RVT implant layers. The ECO's SPEF must
 equal the base's but for cell names, with a few nets whose resistors the
 extractor numbers in another order at the same totals. Standard cells are LVT
-and RVT, and the clock tree is LVT.
+and RVT, and the clock tree and the spare cells are LVT.
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the model's arcs
@@ -102,30 +102,31 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 909 ps) and its static drop at the typical corner
-are listed below. They come from the sign-off command in run R16, on the
+are listed below. They come from the sign-off command in run R19, on the
 layout after the leakage ECO.
 
 ==========================  ===========
 Figure                      Value
 ==========================  ===========
-Total power                 52.9 mW
+Total power                 53.5 mW
 Macros (typical view)       28.1 mW
-Clock network               4.6 mW
+Clock network               4.8 mW
+Spare cells                 0.10 mW
 Leakage                     2.09 mW
 Leakage of the macros       2.06 mW
 Static drop, VDD            1.11% (7.8 mV)
-Static drop, VSS            0.85% (5.9 mV)
+Static drop, VSS            0.78% (5.4 mV)
 ==========================  ===========
 
 The drop is the block's own, from the M9 straps down. The core's grid and
 bumps add theirs, and the sum must stay within 3% of the supply. Each macro's
 power is the typical Liberty view's, so the macro part is an estimate.
 
-Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.42 mW by the project's
-leakage check (run R16): 0.36 mW of standard cells from the slow Liberty and
+Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.44 mW by the project's
+leakage check (run R19): 0.37 mW of standard cells from the slow Liberty and
 the macros' 2.06 mW from their typical view, since the kit has no slow one.
-The real macro figure at 100 C will be higher. Of the standard cells, 78% are
-RVT and 22% LVT, the clock tree among the latter.
+The real macro figure at 100 C will be higher. Of the standard cells, 77% are
+RVT and 23% LVT, the clock tree and the spare cells among the latter.
 
 4. Clock
 ========
@@ -133,16 +134,16 @@ RVT and 22% LVT, the clock tree among the latter.
 ``clk`` enters at the north edge and drives one tree over every register and
 all sixteen macros. The insertion delay from the clock pin to the registers
 and macros in mode ``func`` is listed below, from the project's clock-tree
-check on the final layout of run R16. The L1 and fetch trees must be
+check on the final layout of run R19. The L1 and fetch trees must be
 built to the same insertion at each corner, because the port budgets below
 carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       266.7       283.3        303.6       36.9
-Typical    195.6       213.8        233.0       37.4
-Fast       155.5       174.9        193.5       37.9
+Slow       271.4       291.8        309.1       37.7
+Typical    198.8       217.2        233.9       35.1
+Fast       158.5       175.8        192.5       34.0
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
@@ -175,7 +176,7 @@ completed at or before its edge and has not yet committed, when the enable is
 clear, during the sweep, or when none of the slot's vectors contains the
 target. The block takes one lookup and one line in every cycle, on different
 line banks, at 64 offsets per cycle. The workload run of the testbench
-measured the figures below in run R16, and at 32 offsets in run R06.
+measured the figures below in run R19, and at 32 offsets in run R06.
 
 =================================  ===========  ===========
 Figure                             Measured     Target
@@ -212,11 +213,12 @@ register, so the block's own part of each port path is one cell and its
 wire.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block after the leakage ECO within 1.9 ps on every interface (run R16), as
-the *Phyllite-LPD port arcs* table gives in full. The ECO made the port paths
-slower, so the arcs differ from release 1.1's: the longest response clock to
-output grew from 507 to 586 ps and the fill input setup from 87 to 137 ps, each
-still meeting its budget with at least 30 ps of setup slack.
+block after the leakage ECO within 2.4 ps on every interface (run R18, whose
+layout R19 rebuilt byte for byte), as the *Phyllite-LPD port arcs* table
+gives in full. The leakage ECO made the port paths slower than release 1.1's
+(507 ps): the longest response clock to output is 601 ps and the fill input
+setup 90 ps, each still meeting its budget with at least 30 ps of setup
+slack.
 The core must apply its 5% derates to the models too, since their
 clock-to-output arcs carry none. The block asks for up to 191 ps of input
 hold at ``clk`` (``scan_in`` and ``fill_*``), because its clock reaches the
