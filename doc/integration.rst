@@ -237,7 +237,8 @@ chains of 689 do. Within each chain the flops behind one clock gate follow
 each other. The store's chip and write enables are held low
 while ``scan_enable`` is high, so shifting never writes the macros, and the
 macros are not on any chain. The chains are stitched by placement, so their
-order is given by the scan DEF of the views.
+order is given by the scan DEF of the views. The 72 spare flops are scan flops held off
+the chains with SE and SI tied low (section 11).
 
 9. Store macro
 ==============
