@@ -44,6 +44,9 @@ R18  300434d  views, stopped   +52.1           0         +12.7 (fast)   0 edges 
 R18  8bb217f  global route     +55.1           0         +10.0 (fast)   0 edges   n/a           9,546
 R18  8bb217f  hold ECO, final  +61.3           0         +12.8 (fast)   n/a       0             9,623
 R18  8bb217f  leakage ECO      +33.0           0         +11.5 (fast)   n/a       n/a           9,623
+R19  8bb217f  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
+R20  8bb217f  sign-off, base   +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
+R21  8bb217f  release, base    +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -84,6 +87,10 @@ The records are listed below.
 - ``r18_spare_cells.rst``: spare-cell clusters in the base layout, the first
   try with plain spare flops, the base and both ECOs rebuilt on it,
   distances, cells, timing and leakage.
+- ``r19_spare_signoff.rst``: whole sign-off run of the layout with spares
+  from a fresh clone, which recorded its figures, and power by purpose.
+- ``r20_base_release_record.rst``: the base's sign-off run with its record
+  and its release run.
 
 3. RTL freeze
 =============
