@@ -47,6 +47,7 @@ R18  8bb217f  leakage ECO      +33.0           0         +11.5 (fast)   n/a     
 R19  8bb217f  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 R20  8bb217f  sign-off, base   +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
 R21  8bb217f  release, base    +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
+R22  a3c61c4  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -89,8 +90,9 @@ The records are listed below.
   distances, cells, timing and leakage.
 - ``r19_spare_signoff.rst``: whole sign-off run of the layout with spares
   from a fresh clone, which recorded its figures, and power by purpose.
-- ``r20_base_release_record.rst``: the base's sign-off run with its record
-  and its release run.
+- ``r20_base_release_record.rst``: the base's sign-off run with its record,
+  its release run, and the second run of the leakage ECO with the record
+  check.
 
 3. RTL freeze
 =============

@@ -1,6 +1,6 @@
-==========================================
-R20 and R21: base sign-off and release
-==========================================
+==========================================================
+R20 to R22: base sign-off, release and record runs
+==========================================================
 
 These runs used the clone of R19 with its build folder, so each rebuilt
 nothing and ran the sign-off command on the same layouts (8 flow threads,
@@ -51,3 +51,21 @@ minutes and gave::
 
 The record check compared the run's figures with R20's and found all 19
 within 2%, and the release bars found nothing open.
+
+3. R22: second run of the leakage ECO
+=====================================
+
+The same clone, checked out at commit a3c61c4, which adds R19's and R20's
+figures to ``runs/signoff.csv`` and R19's figures to the pending reasons,
+ran ``make signoff`` again without ``--record``. Every stage of the flow and
+both ECOs found its inputs unchanged, the views and the project's own checks
+ran again and passed, and the command took the rest of the 62 minutes::
+
+    OPEN  goals        7 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN lpd_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The record check found all 19 figures within 2% of R19's, and the one open
+item is again the listed leakage goal. The release run of the leakage ECO was
+not made this time, since its bars allow no open item and the goal stays
+open, as R17 showed for release 1.2.
