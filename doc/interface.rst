@@ -66,9 +66,13 @@ reset. They are listed below.
 Register             Width  Reset value  Function
 ===================  =====  ===========  ====================================================
 enable               1      1            lookups can hit; with 0 every lookup misses
-policy               1      0            1: a line with no valid entry takes offset 0 as entry 0
+policy               1      0            1: offset 0 is taken as an entry (section 3.1)
+entry fill           1      0            with policy 1: offset 0 fills the lowest invalid entry (section 3.1)
 prefix limit         4      14           most legacy prefixes in a decode; above 14 acts as 14
 ===================  =====  ===========  ====================================================
+
+Entry fill is new in release 1.4. It is 0 after reset, so the block behaves as
+release 1.3 until a configuration packet sets it.
 
 The store has 1,024 slots of four 64-bit vectors, one for each entry. It is
 organised as four line banks (``slot[1:0]``) of 256 rows (``slot[9:2]``).
@@ -95,16 +99,36 @@ line occupies the decoders for two cycles, so ``fill_ready`` is low in the
 cycle after a line completes.
 
 Entry k of a line is the offset in ``fill_entry_offset[6k+5:6k]`` when
-``fill_entry_valid[k]`` is set. With the policy at 1 and no entry valid,
-entry 0 is offset 0 and the others stay invalid. Two entries may name the same
-offset and then get equal vectors.
+``fill_entry_valid[k]`` is set. Two entries may name the same offset and then
+get equal vectors. The policy and entry fill registers in force for the line
+may add offset 0 as one more entry:
+
+=======  ==========  =========================================================
+Policy   Entry fill  Entries of the line
+=======  ==========  =========================================================
+0        0 or 1      as sent
+1        0           with no entry valid, entry 0 is offset 0 and the others
+                     stay invalid; otherwise as sent
+1        1           with at least one entry invalid, the lowest-numbered
+                     invalid entry k is offset 0; with four valid entries, as
+                     sent
+=======  ==========  =========================================================
+
+An entry so taken is an entry like the others in every later step: its chain
+is resolved and stored as vector k, a lookup can hit on it, and its spill-in
+valid and offset return on the acknowledge as entry k. Only the one entry is
+taken, so higher invalid entries stay invalid, and offset 0 may then stand
+twice in a line when a valid entry also names it. Entry fill lets a line that
+the fetch unit enters at byte 0 by fall-through get a chain from offset 0
+whatever room it has left.
 
 3.2 Configuration packets
 -------------------------
 
 With ``fill_type`` 1 the beat is a configuration packet. It sets enable from
-``fill_data[0]``, policy from ``fill_data[1]`` and the prefix limit from
-``fill_data[7:4]``, and its other fields are ignored. A packet that completes
+``fill_data[0]``, policy from ``fill_data[1]``, entry fill from
+``fill_data[2]`` and the prefix limit from ``fill_data[7:4]``, and its other
+fields, ``fill_data[3]`` among them, are ignored. A packet that completes
 at edge a applies to every line that completes after edge a and to every
 lookup registered at edge a or later. It is never acknowledged and takes no
 queue entry.
@@ -200,7 +224,9 @@ Two lines, same bank                        commit in completion order
 Lookup and write, same bank                 the lookup wins the bank; a lookup that will miss gives the bank up;
                                             a write already chosen commits one edge before the next read
 Lookup and store sweep                      a lookup registered before S misses and reads no macro
-Configuration packet and lines in flight    lines keep the configuration in force when they completed
+Configuration packet and lines in flight    lines keep the configuration in force when they completed; a
+                                            packet that changes policy or entry fill between two lines gives
+                                            the earlier line the old entries and the later one the new
 Configuration packet and lookups            lookups registered at or after the packet's edge see the new enable
 Reset and a fill handshake                  a beat completing at the first reset edge is dropped, no acknowledge
 Reset and lookups                           no response for a lookup registered while ``rst_n`` is low; all

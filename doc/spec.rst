@@ -97,6 +97,16 @@ or 64, the divisors of 64 within the accepted range. At 32 the line stays in
 F0 for two cycles, 32 decoders take offsets 0 to 31 and then 32 to 63, and F3
 collects both halves one cycle later, so the line rate halves.
 
+The configuration registers (enable, policy, entry fill and prefix limit)
+sit in F0 behind their own clock gate, written by a packet one edge after it
+completes, so that a line completing after the packet sees them. The entry
+policy also acts in F0, between the pin registers and the first side-band
+stage: with policy set, it marks offset 0 as entry 0 of a line with no valid
+entry, or, with entry fill set, as the lowest-numbered invalid entry of a line
+that has one. The taken entry's offset field is cleared and its valid bit set,
+so that every later stage sees an ordinary entry. Entry fill was added in
+release 1.4 as a metal-only change on the release 1.3 layout (section 13).
+
 4. Length decoder
 =================
 
@@ -211,9 +221,10 @@ Each pipeline stage within each 16-byte segment, each queue entry, the
 configuration registers and each macro have a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
 height of the core. Every functional flop is a scan flop on one of sixteen
-chains of equal length, stitched by placement after the first global
+chains of equal length (one chain is one flop longer from release 1.4 on), stitched by placement after the first global
 placement, and the spare flops of section 13 are scan flops held off the
-chains. Each chain takes the flops of a region of the core, and within it the flops behind
+chains until a metal-only change takes one into use and passes a chain
+through it. Each chain takes the flops of a region of the core, and within it the flops behind
 one clock gate follow each other, so that few scan links cross between
 gated trees, whose skew in shift mode would need hold buffers. The
 scan ports stand in the RTL with their outputs tied low until the flow
