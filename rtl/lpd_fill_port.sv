@@ -114,6 +114,7 @@ module lpd_fill_port import lpd_pkg::*; #(
 
   logic       enable;
   logic       policy;
+  logic       entry_fill;
   logic [3:0] prefix_limit;
   logic       config_clk;
 
@@ -128,10 +129,12 @@ module lpd_fill_port import lpd_pkg::*; #(
     if (reset) begin
       enable       <= RESET_ENABLE;
       policy       <= RESET_POLICY;
+      entry_fill   <= RESET_ENTRY_FILL;
       prefix_limit <= RESET_PREFIX_LIMIT;
     end else begin
       enable       <= f0_data[0];
       policy       <= f0_data[1];
+      entry_fill   <= f0_data[2];
       prefix_limit <= f0_data[7:4];
     end
   end
@@ -160,17 +163,27 @@ module lpd_fill_port import lpd_pkg::*; #(
   // ---------------------------------------------------------------------------
 
   logic                                default_entry;
+  logic [ENTRIES-1:0]                  lower_valid;
+  logic [ENTRIES-1:0]                  take_entry;
   logic [ENTRIES-1:0]                  policy_entry_valid;
   logic [ENTRIES-1:0][OFFSET_BITS-1:0] policy_entry_offset;
 
-  // Entry policy
+  // Entry policy: offset 0 as entry 0 of a line with no valid entry, or with
+  // entry fill as the lowest invalid entry
   assign default_entry = policy & !(|f0_entry_valid);
 
+  assign lower_valid[0] = policy & entry_fill;
+  for (genvar k = 1; k < ENTRIES; k++) begin : g_lower
+    assign lower_valid[k] = lower_valid[k-1] & f0_entry_valid[k-1];
+  end
+
+  assign take_entry = (lower_valid & ~f0_entry_valid) | {{(ENTRIES-1){1'b0}}, default_entry};
+
   always_comb begin
-    policy_entry_valid     = f0_entry_valid;
-    policy_entry_offset    = f0_entry_offset;
-    policy_entry_valid[0]  = f0_entry_valid[0] | default_entry;
-    policy_entry_offset[0] = default_entry ? '0 : f0_entry_offset[0];
+    for (int k = 0; k < ENTRIES; k++) begin
+      policy_entry_valid[k]  = f0_entry_valid[k] | take_entry[k];
+      policy_entry_offset[k] = take_entry[k] ? '0 : f0_entry_offset[k];
+    end
   end
 
   // At 32 offsets the second F0 cycle also shifts in a copy of the line. That

@@ -36,6 +36,7 @@ package lpd_pkg;
   // Configuration at reset
   localparam logic       RESET_ENABLE       = 1'b1;
   localparam logic       RESET_POLICY       = 1'b0;
+  localparam logic       RESET_ENTRY_FILL   = 1'b0;
   localparam logic [3:0] RESET_PREFIX_LIMIT = 4'd14;
 
   // Code modes
