@@ -97,9 +97,11 @@ or 64, the divisors of 64 within the accepted range. At 32 the line stays in
 F0 for two cycles, 32 decoders take offsets 0 to 31 and then 32 to 63, and F3
 collects both halves one cycle later, so the line rate halves.
 
-The configuration registers (enable, policy, entry fill and prefix limit)
-sit in F0 behind their own clock gate, written by a packet one edge after it
-completes, so that a line completing after the packet sees them. The entry
+The configuration registers (enable, policy and prefix limit) sit in F0
+behind their own clock gate, written by a packet one edge after it completes,
+so that a line completing after the packet sees them. Entry fill has the same
+timing as an enabled register of the ungated clock, which is what a spare
+flop with its hold multiplexer gives. The entry
 policy also acts in F0, between the pin registers and the first side-band
 stage: with policy set, it marks offset 0 as entry 0 of a line with no valid
 entry, or, with entry fill set, as the lowest-numbered invalid entry of a line

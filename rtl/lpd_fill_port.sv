@@ -129,13 +129,21 @@ module lpd_fill_port import lpd_pkg::*; #(
     if (reset) begin
       enable       <= RESET_ENABLE;
       policy       <= RESET_POLICY;
-      entry_fill   <= RESET_ENTRY_FILL;
       prefix_limit <= RESET_PREFIX_LIMIT;
     end else begin
       enable       <= f0_data[0];
       policy       <= f0_data[1];
-      entry_fill   <= f0_data[2];
       prefix_limit <= f0_data[7:4];
+    end
+  end
+
+  // Entry fill came later, as a spare flop of the ungated tree with its own
+  // hold multiplexer: an enabled register with the configuration's timing
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_fill <= RESET_ENTRY_FILL;
+    end else if (f0_packet) begin
+      entry_fill <= f0_data[2];
     end
   end
 
