@@ -50,6 +50,8 @@
       "+test=workload",
       "+test=corpus",
       "+test=random",
+      "+test=random_entry_fill",
+      "+test=entry_fill",
       "+test=refill",
       "+test=sweep",
       "+test=reset_full +verilator+rand+reset+2",

@@ -19,13 +19,21 @@ package lpd_model_pkg;
   typedef struct packed {
     logic       enable;
     logic       policy;
+    logic       entry_fill;
     logic [3:0] prefix_limit;
   } config_t;
+
+  typedef struct packed {
+    logic [ENTRIES-1:0]                  valid;
+    logic [ENTRIES-1:0][OFFSET_BITS-1:0] offset;
+    logic [ENTRIES-1:0]                  taken;
+  } entries_t;
 
   typedef struct packed {
     logic [ENTRIES-1:0][LINE_BYTES-1:0]  vectors;
     logic [ENTRIES-1:0]                  spill_valid;
     logic [ENTRIES-1:0][OFFSET_BITS-1:0] spill_offset;
+    logic [ENTRIES-1:0]                  taken;
   } line_result_t;
 
   typedef struct packed {
@@ -33,9 +41,12 @@ package lpd_model_pkg;
     logic [LINE_BYTES-1:0] vector;
   } response_t;
 
+  // Entry fill resets to 0 by the specification, independent of lpd_pkg, so
+  // that a wrong reset value in the RTL is not copied into the model
   localparam config_t RESET_CONFIG = '{
     enable:       RESET_ENABLE,
     policy:       RESET_POLICY,
+    entry_fill:   1'b0,
     prefix_limit: RESET_PREFIX_LIMIT
   };
 
@@ -368,6 +379,44 @@ package lpd_model_pkg;
   endfunction
 
   // ===========================================================================
+  // Entries of a line
+  // ===========================================================================
+
+  // Policy 1 adds offset 0 as one entry: entry 0 of a line with no valid
+  // entry, or with entry fill the lowest-numbered invalid entry
+  function automatic entries_t line_entries(
+    input logic [ENTRIES-1:0]             entry_valid,
+    input logic [ENTRIES*OFFSET_BITS-1:0] entry_offset,
+    input config_t                        settings
+  );
+    entries_t entries;
+    int       take;
+
+    entries.valid = entry_valid;
+    entries.taken = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      entries.offset[k] = entry_offset[OFFSET_BITS * k +: OFFSET_BITS];
+    end
+
+    take = -1;
+    if (settings.policy && settings.entry_fill) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (take < 0 && !entry_valid[k]) begin
+          take = k;
+        end
+      end
+    end else if (settings.policy && entry_valid == '0) begin
+      take = 0;
+    end
+    if (take >= 0) begin
+      entries.valid[take] = 1'b1;
+      entries.offset[take] = '0;
+      entries.taken[take] = 1'b1;
+    end
+    return entries;
+  endfunction
+
+  // ===========================================================================
   // Start chains and spills
   // ===========================================================================
 
@@ -380,7 +429,7 @@ package lpd_model_pkg;
   );
     decode_t      decodes [LINE_BYTES];
     line_result_t result;
-    logic [ENTRIES-1:0] valid;
+    entries_t     entries;
     int           start;
     int           finish;
 
@@ -388,15 +437,13 @@ package lpd_model_pkg;
       decodes[offset] = decode_offset(data, offset, mode, settings.prefix_limit);
     end
 
-    valid = entry_valid;
-    if (settings.policy && entry_valid == '0) begin
-      valid[0] = 1'b1;
-    end
+    entries = line_entries(entry_valid, entry_offset, settings);
 
     result = '0;
+    result.taken = entries.taken;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (valid[k]) begin
-        start = (entry_valid == '0) ? 0 : int'(entry_offset[OFFSET_BITS * k +: OFFSET_BITS]);
+      if (entries.valid[k]) begin
+        start = int'(entries.offset[k]);
         while (1) begin
           result.vectors[k][start] = 1'b1;
           if (decodes[start].bad || decodes[start].unknown) begin

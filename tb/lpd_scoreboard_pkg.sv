@@ -84,6 +84,7 @@ package lpd_scoreboard_pkg;
     logic         sweep_late_reported;
     config_t      settings;
     vectors_t     store [SLOTS];
+    logic [ENTRIES-1:0] store_taken [SLOTS];
 
     line_record_t bank_lines [BANKS][$];
     int           outstanding [SLOTS];
@@ -93,6 +94,7 @@ package lpd_scoreboard_pkg;
     longint       committed_before;
     logic         ready_before;
     longint       last_line_edge;
+    logic [1:0]   last_line_setting;
 
     lookup_record_t lookups [$];
     longint         request_edges [$];
@@ -119,6 +121,13 @@ package lpd_scoreboard_pkg;
     longint order_checks;
     longint spills_seen;
     longint policy_lines;
+    longint fill_lines;
+    longint setting_changes;
+    longint last_config_edge;
+    longint entry_cases [4][1 << ENTRIES];
+    longint taken_lines [ENTRIES];
+    longint taken_spills [ENTRIES];
+    longint taken_hits [ENTRIES];
     int     max_occupancy;
     int     max_commit_delay;
     int     max_latency;
@@ -165,6 +174,19 @@ package lpd_scoreboard_pkg;
       order_checks = 0;
       spills_seen = 0;
       policy_lines = 0;
+      fill_lines = 0;
+      setting_changes = 0;
+      last_config_edge = -1;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < (1 << ENTRIES); j++) begin
+          entry_cases[i][j] = 0;
+        end
+      end
+      for (int k = 0; k < ENTRIES; k++) begin
+        taken_lines[k] = 0;
+        taken_spills[k] = 0;
+        taken_hits[k] = 0;
+      end
       max_occupancy = 0;
       max_commit_delay = 0;
       max_latency = 0;
@@ -226,6 +248,7 @@ package lpd_scoreboard_pkg;
       settings = RESET_CONFIG;
       for (int s = 0; s < SLOTS; s++) begin
         store[s] = '0;
+        store_taken[s] = '0;
         outstanding[s] = 0;
       end
       for (int b = 0; b < BANKS; b++) begin
@@ -239,6 +262,7 @@ package lpd_scoreboard_pkg;
       committed_before = 0;
       ready_before = 1'b0;
       last_line_edge = -1;
+      last_line_setting = 'x;
       sweep_done_edge = -1;
       sweep_late_reported = 1'b0;
       for (int i = 0; i < HISTORY; i++) begin
@@ -405,12 +429,16 @@ package lpd_scoreboard_pkg;
             report(at_edge, $sformatf("slot 0x%03h entry %0d spill offset %0d, expected %0d", line.slot, k,
                                    ports.fill_ack_spill_offset[OFFSET_BITS * k +: OFFSET_BITS],
                                    line.result.spill_offset[k]));
+          end else if (line.result.taken[k] && line.result.spill_offset[k] != 0
+                       && ports.fill_ack_spill_valid[k] === 1'b1) begin
+            taken_spills[k]++;
           end
         end
       end
 
       // Commit
       store[line.slot] = line.result.vectors;
+      store_taken[line.slot] = line.result.taken;
       outstanding[line.slot]--;
       committed_total++;
       lines_committed++;
@@ -510,6 +538,20 @@ package lpd_scoreboard_pkg;
         end
         if (lookups[index].expected.hit) begin
           hits++;
+          count_taken_hit(lookups[index].slot, vectors, int'(lookups[index].offset));
+        end
+      end
+    endfunction
+
+    // A hit that only the entry added by the policy can give
+    function void count_taken_hit(input logic [SLOT_BITS-1:0] slot, input vectors_t vectors, input int target);
+      logic [ENTRIES-1:0] holders;
+      for (int k = 0; k < ENTRIES; k++) begin
+        holders[k] = vectors[k][target];
+      end
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (holders == (ENTRIES'(1) << k) && store_taken[slot][k]) begin
+          taken_hits[k]++;
         end
       end
     endfunction
@@ -627,8 +669,10 @@ package lpd_scoreboard_pkg;
         if (ports.fill_type === 1'b1) begin
           settings.enable = ports.fill_data[0];
           settings.policy = ports.fill_data[1];
+          settings.entry_fill = ports.fill_data[2];
           settings.prefix_limit = ports.fill_data[7:4];
           configs_taken++;
+          last_config_edge = at_edge;
         end else begin
           line.slot = ports.fill_slot;
           line.accept_edge = at_edge;
@@ -646,6 +690,19 @@ package lpd_scoreboard_pkg;
           if (settings.policy && ports.fill_entry_valid == '0) begin
             policy_lines++;
           end
+          entry_cases[{settings.policy, settings.entry_fill}][ports.fill_entry_valid]++;
+          for (int k = 0; k < ENTRIES; k++) begin
+            if (line.result.taken[k]) begin
+              taken_lines[k]++;
+              if (ports.fill_entry_valid != '0) begin
+                fill_lines++;
+              end
+            end
+          end
+          if (occupancy() > 1 && last_line_setting !== {settings.policy, settings.entry_fill}) begin
+            setting_changes++;
+          end
+          last_line_setting = {settings.policy, settings.entry_fill};
           if (at_edge >= window_first && at_edge <= window_last) begin
             window_lines++;
           end

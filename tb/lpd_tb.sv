@@ -391,12 +391,18 @@ module lpd_tb;
     return beat;
   endfunction
 
-  function automatic beat_t make_config(input logic enable, input logic policy, input logic [3:0] limit);
+  function automatic beat_t make_config(
+    input logic       enable,
+    input logic       policy,
+    input logic [3:0] limit,
+    input logic       entry_fill = 1'b0
+  );
     beat_t beat;
     beat = garbage_beat();
     beat.kind = 1'b1;
     beat.data[0] = enable;
     beat.data[1] = policy;
+    beat.data[2] = entry_fill;
     beat.data[7:4] = limit;
     return beat;
   endfunction
@@ -600,6 +606,19 @@ module lpd_tb;
     -> cycle_done;
   end
 
+  function automatic logic spills_as_due(input logic [SLOT_BITS-1:0] slot);
+    if (fill_ack_spill_valid !== spill_valid_due[slot]) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (fill_ack_spill_valid[k]
+          && fill_ack_spill_offset[OFFSET_BITS * k +: OFFSET_BITS] !== spill_offset_due[slot][OFFSET_BITS * k +: OFFSET_BITS]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // Expectations that a test states for itself, beside the model's
   function automatic void check_directed();
     longint lookup_edge;
@@ -623,9 +642,8 @@ module lpd_tb;
         commit_due.delete(fill_ack_slot);
       end
       if (spill_valid_due.exists(fill_ack_slot)) begin
-        if (fill_ack_spill_valid !== spill_valid_due[fill_ack_slot]
-            || (fill_ack_spill_valid[0] && fill_ack_spill_offset[OFFSET_BITS-1:0] !== spill_offset_due[fill_ack_slot][OFFSET_BITS-1:0])) begin
-          bench_error($sformatf("slot 0x%03h spill valid %b offsets %06h, corpus gives %b %06h",
+        if (!spills_as_due(fill_ack_slot)) begin
+          bench_error($sformatf("slot 0x%03h spill valid %b offsets %06h, test expects %b %06h",
                                 fill_ack_slot, fill_ack_spill_valid, fill_ack_spill_offset,
                                 spill_valid_due[fill_ack_slot], spill_offset_due[fill_ack_slot]));
         end
@@ -706,7 +724,8 @@ module lpd_tb;
     end
   endtask
 
-  // Lookups at every entry of the slot's last line show its vectors whole
+  // Lookups at every entry of the slot's last line show its vectors whole.
+  // Offset 0 is looked up whenever the policy may have taken it as an entry.
   task automatic audit(input logic [SLOT_BITS-1:0] slot);
     beat_t    beat;
     request_t request;
@@ -716,15 +735,24 @@ module lpd_tb;
     beat = last_line[slot];
     request.slot = slot;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (beat.entry_valid[k] || (k == 0 && beat.entry_valid == '0)) begin
-        request.offset = beat.entry_valid == '0 ? '0 : beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS];
+      if (beat.entry_valid[k]) begin
+        request.offset = beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS];
         lookup_stream.push_back(request);
       end
     end
+    if (beat.entry_valid != '1) begin
+      request.offset = '0;
+      lookup_stream.push_back(request);
+    end
   endtask
 
-  task automatic send_config(input logic enable, input logic policy, input logic [3:0] limit);
-    send(make_config(enable, policy, limit));
+  task automatic send_config(
+    input logic       enable,
+    input logic       policy,
+    input logic [3:0] limit,
+    input logic       entry_fill = 1'b0
+  );
+    send(make_config(enable, policy, limit, entry_fill));
   endtask
 
   function automatic void expect_response(input longint at_edge, input logic hit, input logic [LINE_BYTES-1:0] vector);
@@ -837,12 +865,22 @@ module lpd_tb;
   // Random lines, entries, policy and prefix limits
   // ===========================================================================
 
+  // Entry fill of the random run's packets: drawn, or held at 0 or 1
+  int entry_fill_held = -1;
+
+  function automatic logic draw_entry_fill();
+    return (entry_fill_held < 0) ? chance(50) : 1'(entry_fill_held);
+  endfunction
+
   task automatic test_random();
     logic [SLOT_BITS-1:0] pool [$];
     logic [SLOT_BITS-1:0] slot;
     int                   limit;
+    longint               policy_mixed;
+    longint               held_clear;
 
     limit = random_below(16);
+    send_config(1'b1, chance(50), 4'(limit), draw_entry_fill());
 
     // Lines to distinct slots, each looked up at all its entries
     acknowledged.delete();
@@ -850,7 +888,7 @@ module lpd_tb;
       if (fill_queue.size() < 2 && lookup_stream.size() < 12 && chance(90)) begin
         if (chance(3)) begin
           limit = (limit + 1) % 16;
-          send_config(chance(90), chance(50), 4'(limit));
+          send_config(chance(90), chance(50), 4'(limit), draw_entry_fill());
         end else begin
           send(make_line(SLOT_BITS'(lines_sent * 379), 2'(random_word())));
         end
@@ -861,7 +899,7 @@ module lpd_tb;
       cycles(1);
     end
     settle();
-    send_config(1'b1, 1'b0, 4'(limit));
+    send_config(1'b1, 1'b0, 4'(limit), draw_entry_fill());
 
     // Few slots, so that refills and lookups of slots in flight are common
     for (int i = 0; i < 24; i++) begin
@@ -871,7 +909,7 @@ module lpd_tb;
       if (fill_queue.size() < 2 && chance(80)) begin
         if (chance(4)) begin
           limit = (limit + 1) % 16;
-          send_config(chance(85), chance(50), 4'(limit));
+          send_config(chance(85), chance(50), 4'(limit), draw_entry_fill());
         end else begin
           slot = chance(90) ? pool[random_below(pool.size())] : SLOT_BITS'(random_word());
           send(make_line(slot, 2'(random_word())));
@@ -888,7 +926,7 @@ module lpd_tb;
     // Near branches with a 66 prefix in 64-bit mode at every opcode offset.
     // Their displacement stays four bytes, so one decoder that shortens it
     // moves every later start of the chain from offset 0.
-    send_config(1'b1, 1'b0, 4'd14);
+    send_config(1'b1, 1'b0, 4'd14, draw_entry_fill());
     acknowledged.delete();
     for (int position = 1; position + 4 < LINE_BYTES; position++) begin
       foreach (NEAR_BRANCHES[b]) begin
@@ -921,6 +959,23 @@ module lpd_tb;
     end
     settle();
     require(scoreboard.policy_lines > 0, "line under policy 1 with no entry");
+    require(scoreboard.fill_lines > 0, "entry taken by entry fill beside a valid entry");
+    for (int k = 0; k < ENTRIES; k++) begin
+      require(scoreboard.taken_lines[k] > 0, $sformatf("offset 0 taken as entry %0d", k));
+    end
+    policy_mixed = 0;
+    held_clear = 0;
+    for (int pattern = 0; pattern < (1 << ENTRIES); pattern++) begin
+      if (pattern != 0 && pattern != (1 << ENTRIES) - 1) begin
+        policy_mixed += scoreboard.entry_cases[2][pattern];
+      end
+      held_clear += scoreboard.entry_cases[0][pattern] + scoreboard.entry_cases[2][pattern];
+    end
+    if (entry_fill_held == 1) begin
+      require(held_clear == 0, $sformatf("every line with entry fill set, %0d lines had it clear", held_clear));
+    end else begin
+      require(policy_mixed > 0, "line with valid and invalid entries under policy 1 without entry fill");
+    end
     require(scoreboard.limits_used == '1, "every prefix limit");
     require(scoreboard.misses_disabled > 0, "lookup with the enable clear");
     for (int mode = 0; mode < 4; mode++) begin
@@ -930,6 +985,298 @@ module lpd_tb;
       require(scoreboard.entry_patterns[pattern] > 0, $sformatf("entry valids %b", 4'(pattern)));
     end
     require(scoreboard.order_checks > 0, "commit with another line of its bank pending");
+  endtask
+
+  // ===========================================================================
+  // Entry fill
+  // ===========================================================================
+
+  typedef struct {
+    beat_t beat;
+    int    lead;
+    logic  policy;
+    logic  entry_fill;
+  } step_line_t;
+
+  localparam logic [7:0] STEP_OPCODE = 8'h6B;
+
+  step_line_t step_lines [logic [SLOT_BITS-1:0]];
+
+  // A lead instruction of one or two bytes (90, or 04 ib), then 6B /r ib
+  // with ModRM 6B, four bytes long at every offset in every mode. Chains from
+  // offsets past the lead step by four and are disjoint by residue, and the
+  // chain from offset 0 joins the lead's residue. Entry offsets, valid or
+  // not, avoid that residue, so a wrong entry changes a vector or a spill.
+  function automatic step_line_t make_step_line(
+    input logic [SLOT_BITS-1:0] slot,
+    input int                   lead,
+    input logic [ENTRIES-1:0]   entry_valid,
+    input logic                 policy,
+    input logic                 entry_fill
+  );
+    step_line_t line;
+    int         residues [$];
+    int         first;
+
+    line.lead = lead;
+    line.policy = policy;
+    line.entry_fill = entry_fill;
+    line.beat.kind = 1'b0;
+    line.beat.slot = slot;
+    line.beat.mode = 2'(random_word());
+    line.beat.entry_valid = entry_valid;
+    for (int i = 0; i < LINE_BYTES; i++) begin
+      line.beat.data[8 * i +: 8] = STEP_OPCODE;
+    end
+    if (lead == 1) begin
+      line.beat.data[7:0] = 8'h90;
+    end else begin
+      line.beat.data[15:0] = 16'h1104;
+    end
+
+    for (int residue = 0; residue < 4; residue++) begin
+      if (residue != lead % 4) begin
+        residues.push_back(residue);
+      end
+    end
+    first = random_below(residues.size());
+    for (int k = 0; k < ENTRIES; k++) begin
+      line.beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS] =
+        OFFSET_BITS'(4 + 4 * random_below(14) + residues[(first + k) % residues.size()]);
+    end
+    return line;
+  endfunction
+
+  function automatic int step_offset(input step_line_t line, input int k);
+    return int'(line.beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS]);
+  endfunction
+
+  function automatic logic [LINE_BYTES-1:0] step_chain(input int lead, input int from);
+    logic [LINE_BYTES-1:0] bits;
+    bits = '0;
+    if (from == 0) begin
+      bits[0] = 1'b1;
+      from = lead;
+    end
+    for (int i = from; i < LINE_BYTES; i += 4) begin
+      bits[i] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  // A chain ends at 60 plus its residue. From 63 the ModRM lies outside the
+  // line, so that chain has no spill (-1).
+  function automatic int step_spill(input int lead, input int from);
+    int residue;
+    residue = ((from == 0) ? lead : from) % 4;
+    return (residue == 3) ? -1 : residue;
+  endfunction
+
+  // The entry that offset 0 takes, by the entries table of the interface
+  // specification, or -1
+  function automatic int step_taken(input step_line_t line);
+    if (line.policy && line.entry_fill) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (!line.beat.entry_valid[k]) begin
+          return k;
+        end
+      end
+      return -1;
+    end
+    return (line.policy && line.beat.entry_valid == '0) ? 0 : -1;
+  endfunction
+
+  function automatic int step_start(input step_line_t line, input int k);
+    if (k == step_taken(line)) begin
+      return 0;
+    end
+    return line.beat.entry_valid[k] ? step_offset(line, k) : -1;
+  endfunction
+
+  function automatic vectors_t step_vectors(input step_line_t line);
+    vectors_t vectors;
+    for (int k = 0; k < ENTRIES; k++) begin
+      vectors[k] = (step_start(line, k) < 0) ? '0 : step_chain(line.lead, step_start(line, k));
+    end
+    return vectors;
+  endfunction
+
+  // Packet whose ignored bit 3 is the inverse of entry fill
+  function automatic beat_t fill_packet(input logic enable, input logic policy, input logic entry_fill);
+    beat_t beat;
+    beat = make_config(enable, policy, 4'd14, entry_fill);
+    beat.data[3] = !entry_fill;
+    return beat;
+  endfunction
+
+  function automatic void expect_step_acknowledge(input step_line_t line);
+    logic [ENTRIES-1:0]             valid;
+    logic [ENTRIES*OFFSET_BITS-1:0] offsets;
+    int                             spill;
+    valid = '0;
+    offsets = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (step_start(line, k) >= 0) begin
+        spill = step_spill(line.lead, step_start(line, k));
+        if (spill >= 0) begin
+          valid[k] = 1'b1;
+          offsets[OFFSET_BITS * k +: OFFSET_BITS] = OFFSET_BITS'(spill);
+        end
+      end
+    end
+    spill_valid_due[line.beat.slot] = valid;
+    spill_offset_due[line.beat.slot] = offsets;
+    step_lines[line.beat.slot] = line;
+  endfunction
+
+  // Lookups at offset 0, at a start that only the chain from offset 0 holds,
+  // and at each entry's offset field, valid or not
+  task automatic look_up_step_line(input step_line_t line);
+    vectors_t  vectors;
+    response_t response;
+    int        targets [$];
+    longint    at_edge;
+    vectors = step_vectors(line);
+    targets.push_back(0);
+    targets.push_back(line.lead + 4 * random_below(15));
+    for (int k = 0; k < ENTRIES; k++) begin
+      targets.push_back(step_offset(line, k));
+    end
+    foreach (targets[i]) begin
+      at_edge = next_edge + 1 + i;
+      schedule_lookup(at_edge, line.beat.slot, targets[i]);
+      response = pick_vector(vectors, targets[i]);
+      expect_response(at_edge, response.hit, response.vector);
+    end
+    cycles(targets.size());
+  endtask
+
+  task automatic send_step_lines(input step_line_t lines [$]);
+    foreach (lines[i]) begin
+      expect_step_acknowledge(lines[i]);
+      send(lines[i].beat);
+    end
+    settle();
+    foreach (lines[i]) begin
+      look_up_step_line(lines[i]);
+    end
+    settle();
+  endtask
+
+  // Lines under the reset configuration take no entry. A packet that sets the
+  // policy with entry fill clear gives release 1.3's entries, offset 0 only
+  // for a line with no valid entry.
+  task automatic check_release_13(input int base);
+    step_line_t lines [$];
+    int         patterns [5];
+    patterns = '{0, 1, 6, 11, 14};
+    foreach (patterns[i]) begin
+      lines.push_back(make_step_line(SLOT_BITS'(base + i), 1 + i % 2, 4'(patterns[i]), 1'b0, 1'b0));
+    end
+    send_step_lines(lines);
+    send(fill_packet(1'b1, 1'b1, 1'b0));
+    lines.delete();
+    foreach (patterns[i]) begin
+      lines.push_back(make_step_line(SLOT_BITS'(base + 8 + i), 2 - i % 2, 4'(patterns[i]), 1'b1, 1'b0));
+    end
+    send_step_lines(lines);
+  endtask
+
+  task automatic test_entry_fill();
+    step_line_t           lines [$];
+    step_line_t           earlier;
+    step_line_t           later;
+    logic                 policy;
+    logic                 entry_fill;
+    longint               packet_edge;
+    logic [SLOT_BITS-1:0] hit_slot;
+    response_t            response;
+    logic [3:0]           changes [4];
+    logic [3:0]           change;
+    int                   change_patterns [4];
+
+    // Reset configuration and the policy alone
+    check_release_13(64);
+
+    // Every entry pattern under each setting of policy and entry fill
+    for (int setting = 0; setting < 4; setting++) begin
+      policy = 1'(setting >> 1);
+      entry_fill = 1'(setting);
+      send(fill_packet(1'b1, policy, entry_fill));
+      lines.delete();
+      for (int pattern = 0; pattern < (1 << ENTRIES); pattern++) begin
+        lines.push_back(make_step_line(SLOT_BITS'(256 + 16 * setting + pattern), 1 + (pattern + setting) % 2,
+                                       4'(pattern), policy, entry_fill));
+      end
+      send_step_lines(lines);
+    end
+
+    // A packet between two lines back to back, with a lookup at the packet's
+    // edge of a slot that hits only through its taken entry. Each change is
+    // {old policy, old entry fill, new policy, new entry fill}, and the
+    // last one also clears the enable.
+    changes = '{4'b1011, 4'b1110, 4'b1101, 4'b0111};
+    change_patterns = '{5, 3, 1, 7};
+    hit_slot = SLOT_BITS'(256 + 16 * 3 + 1);
+    foreach (changes[i]) begin
+      change = changes[i];
+      send(fill_packet(1'b1, change[3], change[2]));
+      settle();
+      earlier = make_step_line(SLOT_BITS'(384 + 2 * i), 1 + i % 2, 4'(change_patterns[i]), change[3], change[2]);
+      later = make_step_line(SLOT_BITS'(385 + 2 * i), 1 + i % 2, 4'(change_patterns[i]), change[1], change[0]);
+      later.beat.mode = earlier.beat.mode;
+      later.beat.data = earlier.beat.data;
+      later.beat.entry_offset = earlier.beat.entry_offset;
+      expect_step_acknowledge(earlier);
+      expect_step_acknowledge(later);
+      packet_edge = next_edge + 1 + LINE_BEATS;
+      send(earlier.beat);
+      send(fill_packet(i != 3, change[1], change[0]));
+      send(later.beat);
+      schedule_lookup(packet_edge, hit_slot, 0);
+      response = (i != 3) ? pick_vector(step_vectors(step_lines[hit_slot]), 0) : '0;
+      expect_response(packet_edge, response.hit, response.vector);
+      cycles(LINE_BEATS + 2);
+      require(scoreboard.last_config_edge == packet_edge && last_completion_edge == packet_edge + 1,
+              $sformatf("packet at edge %0d between two lines back to back", packet_edge));
+      settle();
+      if (i == 3) begin
+        send(fill_packet(1'b1, change[1], change[0]));
+        settle();
+      end
+      look_up_step_line(earlier);
+      look_up_step_line(later);
+      settle();
+    end
+
+    // Reset with entry fill set
+    send(fill_packet(1'b1, 1'b1, 1'b1));
+    lines.delete();
+    lines.push_back(make_step_line(10'd480, 1, 4'b1011, 1'b1, 1'b1));
+    send_step_lines(lines);
+    reset_now(RESET_MIN_CYCLES);
+    cycles(RESET_MIN_CYCLES + 1);
+    wait_sweep();
+    check_release_13(96);
+
+    // Targeted outcomes
+    for (int setting = 0; setting < 4; setting++) begin
+      for (int pattern = 0; pattern < (1 << ENTRIES); pattern++) begin
+        require(scoreboard.entry_cases[setting][pattern] > 0,
+                $sformatf("line with policy %0d, entry fill %0d and entry valids %b",
+                          setting >> 1, setting & 1, 4'(pattern)));
+      end
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      require(scoreboard.taken_lines[k] > 0, $sformatf("offset 0 taken as entry %0d", k));
+      require(scoreboard.taken_spills[k] > 0, $sformatf("nonzero spill of the taken entry %0d", k));
+      require(scoreboard.taken_hits[k] > 0, $sformatf("hit only through the taken entry %0d", k));
+    end
+    require(scoreboard.fill_lines > 0, "entry taken by entry fill beside a valid entry");
+    require(scoreboard.setting_changes >= 4, "policy or entry fill changed between two lines in flight");
+    require(scoreboard.resets >= 2, "reset with entry fill set");
+    require(spill_valid_due.size() == 0, "acknowledge of every line of the run");
+    require(expected_at.size() == 0, "response to every lookup of the run");
   endtask
 
   // ===========================================================================
@@ -1660,6 +2007,11 @@ module lpd_tb;
     case (test)
       "workload":    test_workload();
       "random":      test_random();
+      "random_entry_fill": begin
+        entry_fill_held = 1;
+        test_random();
+      end
+      "entry_fill":  test_entry_fill();
       "refill":      test_refill();
       "sweep":       test_sweep();
       "reset_full":  test_reset_full();
