@@ -84,6 +84,8 @@ $(SYNTH_DIR)/$(TOP).sdc: $(wildcard constraints/*.sdc)
 EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_THREADS := 4
 EQUIV_BUDGET  := 3600
+# RTL registers that spare flops hold in a metal-only ECO's netlist
+EQUIV_REGISTER_MAP ?=
 
 # The leakage ECO's netlist holds RVT cells beside the LVT ones, so the
 # checker reads both flavours, with the macro views last as in synthesis.
@@ -96,6 +98,7 @@ equiv:
 	@test -n "$(RTL_FILES)" || { echo "equiv: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@test -n "$(MEMORY_LIBS_SLOW)" || { echo "equiv: no macro views, run make memory-list"; exit 1; }
 	NETLIST=$(NETLIST) EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) STAGES=$(SYNTH_DIR)/stages \
+	EQUIV_REGISTER_MAP=$(EQUIV_REGISTER_MAP) \
 	SYNTH_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	nice tclsh tools/eqcheck/equiv.tcl

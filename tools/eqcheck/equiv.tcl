@@ -99,8 +99,44 @@ write_file $folder/in/net.v $copy
 # Job
 # ------------------------------------------------------------------------------
 
+# A metal-only ECO's netlist is the older layout's netlist with spare cells
+# wired in, so the stages of the RTL's own synthesis do not lead to it. Its
+# hint is then the synthesis register map alone, with each register that a
+# spare flop now holds moved to that flop (EQUIV_REGISTER_MAP: lines of RTL
+# register and instance). eqcheck believes nothing in a hint.
 set hints {}
-if {[file isdirectory $env(STAGES)]} {
+set register_map [expr {[info exists env(EQUIV_REGISTER_MAP)] ? $env(EQUIV_REGISTER_MAP) : ""}]
+if {$register_map ne ""} {
+    if {![file isfile $register_map]} { fail "no register map $register_map" }
+    if {![file isfile $env(STAGES)/ladder.txt]} { fail "no synthesis register map in $env(STAGES)" }
+    set moved {}
+    foreach line [split [read_file $register_map] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} { continue }
+        if {![regexp {^(\S+)\s+(\S+)\s*$} $line -> register instance]} {
+            fail "unparsed line in $register_map: $line"
+        }
+        dict set moved $register $instance
+    }
+    set ladder {}
+    set found {}
+    foreach line [split [read_file $env(STAGES)/ladder.txt] "\n"] {
+        set fields [split $line "\t"]
+        if {[string match #* $line] || [llength $fields] != 6} { continue }
+        set register [lindex $fields 0]
+        if {[dict exists $moved $register]} {
+            lset fields 2 [dict get $moved $register]
+            lappend found $register
+        }
+        lappend ladder [join $fields "\t"]
+    }
+    foreach register [dict keys $moved] {
+        if {$register ni $found} { fail "register $register of $register_map is not in the synthesis register map" }
+    }
+    file mkdir $folder/in/stages
+    write_file $folder/in/stages/ladder.txt "# register map of [file tail $netlist], from the synthesis map and [file tail $register_map]\n[join $ladder \n]\n"
+    set hints 'in/stages'
+    puts "equiv: register map hint, [llength $ladder] registers, [dict size $moved] on spare flops"
+} elseif {[file isdirectory $env(STAGES)]} {
     file copy [file normalize $env(STAGES)] $folder/in/stages
     set hints 'in/stages'
 } else {
