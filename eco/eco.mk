@@ -4,13 +4,14 @@
 #
 # The base (flow/flow.mk: place and route and the hold ECO) is published in
 # BASE_DIR. This stage swaps LVT cells to RVT on that database, as a flow
-# variant of its own, and publishes the level's final layout in FINAL_DIR.
+# variant of its own, and publishes the release 1.3 layout in VT_DIR, from
+# which the metal-only ECO (eco/metal.mk) starts.
 # Its timing reads the sign-off command's extraction of the base layout and
 # the flow's, which the swap leaves valid: no wire changes.
 
 .PHONY: vt base-parasitics
 
-FINAL_DIR        = $(FLOW_BUILD)/vt/final
+VT_DIR           = $(FLOW_BUILD)/vt/final
 VT_RESULTS       = $(FLOW_BUILD)/results/asap7/$(TOP)/vt
 VT_REPORTS       = $(FLOW_BUILD)/reports/asap7/$(TOP)/vt
 VT_LOGS          = $(FLOW_BUILD)/logs/asap7/$(TOP)/vt
@@ -53,9 +54,9 @@ vt: eco
 	  cp $(VT_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/6_final.sdc && \
 	  $(VT_FLOW) do-6_report && \
 	  $(ORFS) FLOW_VARIANT=vt $(FINAL_VT) do-gds && \
-	  $(call publish_final,$(VT_RESULTS),vt,$(FINAL_DIR),$(FINAL_VT)) && \
-	  tclsh eco/same_layout.tcl $(BASE_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def && \
-	  tclsh eco/same_layout.tcl $(BASE_DIR)/$(TOP).spef $(FINAL_DIR)/$(TOP).spef; \
+	  $(call publish_final,$(VT_RESULTS),vt,$(VT_DIR),$(FINAL_VT)) && \
+	  tclsh eco/same_layout.tcl $(BASE_DIR)/$(TOP).def $(VT_DIR)/$(TOP).def && \
+	  tclsh eco/same_layout.tcl $(BASE_DIR)/$(TOP).spef $(VT_DIR)/$(TOP).spef; \
 	fi
 	$(call stage_done,vt)
 	@cat $(VT_REPORTS)/vt_swap.rpt $(VT_REPORTS)/6_final_summary.rpt $(VT_LOGS)/vt.time

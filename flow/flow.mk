@@ -205,7 +205,7 @@ eco: final
 VIEWS_DIR          = $(FINAL_DIR)/views
 VIEWS_WORK         = $(FLOW_BUILD)/views
 VIEWS_THREADS     ?= 4
-VIEWS_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
+VIEWS_SCAN_REPORT ?= $(METAL_REPORTS)/scan_chains.rpt
 VIEWS_SETTINGS     = NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
                      VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
                      VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
@@ -214,10 +214,10 @@ VIEWS_SCRIPT       = $(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspa
 
 # Each corner's model is written in a session of its own. With several
 # corners loaded, the fast model takes the slow clock-to-output. The abstract
-# is the base database's. The ECO changes no pin or wire, and its own
-# abstract must differ only by blockages on the RVT implant layers, which no
-# router reads.
-views: vt
+# is the base database's. The ECOs change no pin or placement, and the final
+# layout's own abstract must differ only by blockages on the RVT implant
+# layers, which no router reads, so the LEF is shown unchanged.
+views: metal
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract \
 	  VIEWS_ODB=$(abspath $(BASE_DIR))/$(TOP).odb

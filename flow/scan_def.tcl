@@ -81,12 +81,24 @@ if { $chains == 0 } {
   exit 1
 }
 
+# A spare flop stays off the chains while its SE is on its cluster's tie
+# net. A metal-only ECO that takes one into use moves SE to the scan enable
+# and passes a chain through it, and it counts from then on.
+proc on_tie_net { iterm } {
+  set net [$iterm getNet]
+  return [expr { $net ne "NULL" && [regexp {^spare_[a-z0-9]+_\d+_lo_\d+$} [$net getName]] }]
+}
+
 set problems {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
-    incr scan_flops
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
   }
+  if { [string match spare_* [$inst getName]] && [on_tie_net [$inst findITerm SE]] } {
+    continue
+  }
+  incr scan_flops
 }
 array set on_chain {}
 for { set chain 0 } { $chain < $chains } { incr chain } {

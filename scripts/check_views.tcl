@@ -610,11 +610,20 @@ if { $part eq "scan" } {
   if { $chains != [dict size $written] } {
     fail "$chains scan_in ports, [dict size $written] chains"
   }
+  # A spare flop is a chain member once a metal-only ECO has moved its SE
+  # off the cluster's tie net.
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
-      lappend scan_flops [string map {\\ ""} [$inst getName]]
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
     }
+    if { [string match spare_* [$inst getName]] } {
+      set se [[$inst findITerm SE] getNet]
+      if { $se ne "NULL" && [regexp {^spare_[a-z0-9]+_\d+_lo_\d+$} [$se getName]] } {
+        continue
+      }
+    }
+    lappend scan_flops [string map {\\ ""} [$inst getName]]
   }
   set listed {}
   set index 0

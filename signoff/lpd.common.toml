@@ -2,10 +2,9 @@
 # lpd.common.toml -- the parts of the lpd sign-off that base and ECO share
 # ==============================================================================
 #
-# Included by lpd.toml (the routed base database) and lpd_eco.toml (the
-# leakage ECO on it, the level's sign-off).
-
-design = "design.json"
+# Included by lpd.toml (the routed base database), lpd_eco.toml (the
+# leakage ECO on it, release 1.3) and lpd_metal.toml (the metal-only ECO on
+# that, the level's sign-off from release 1.4). Each names its design file.
 
 # Modes
 

@@ -2,15 +2,17 @@
 # lpd.toml -- sign-off configuration of the lpd base database
 # ==============================================================================
 #
-# The routed base database: place and route and the hold ECO (release 1.1).
-# The level's sign-off is lpd_eco.toml, the leakage ECO on this database;
-# this configuration stays runnable on its own (make signoff-base).
+# The routed base database: place and route and the hold ECO. From release
+# 1.4 on it judges the release 1.3 function, from the frozen release 1.3
+# sources that the base is built from (make signoff-base). The level's
+# sign-off is lpd_metal.toml.
 
 include = ["signoff/lpd.limits.toml", "signoff/lpd.bumps.toml", "signoff/lpd.common.toml"]
+design  = "frozen/release-1.3/design.json"
 
 [vars]
 final = "build/flow/final"
-synth = "build/synth"
+synth = "build/synth-1.3"
 
 [files]
 synth = "$synth/lpd.v"

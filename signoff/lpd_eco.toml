@@ -2,16 +2,20 @@
 # lpd_eco.toml -- sign-off configuration of lpd: the leakage ECO
 # ==============================================================================
 #
-# The level's sign-off from release 1.2 on. The leakage ECO (eco/) swaps
-# LVT cells of the routed base database to RVT where timing allows; it
-# moves no cell and changes no wire.
+# The level's sign-off in releases 1.2 and 1.3. The leakage ECO (eco/)
+# swaps LVT cells of the routed base database to RVT where timing allows; it
+# moves no cell and changes no wire. From release 1.4 on it judges the
+# release 1.3 layout, from which the metal-only ECO starts, with the release
+# 1.3 function from the frozen sources (make signoff-eco). The level's
+# sign-off is lpd_metal.toml.
 
 include = ["signoff/lpd.limits.toml", "signoff/lpd.bumps.toml", "signoff/lpd.common.toml"]
+design  = "frozen/release-1.3/design.json"
 
 [vars]
 base  = "build/flow/final"
 final = "build/flow/vt/final"
-synth = "build/synth"
+synth = "build/synth-1.3"
 
 [files]
 synth = "$synth/lpd.v"

@@ -110,10 +110,19 @@ set macros {}
 foreach instance $instances {
   lassign $instance master name pins
   set master_of($name) $master
-  # Spare flops stay off the chains by plan.
+  # Spare flops stay off the chains while their SE is tied in the cluster;
+  # one that a metal-only ECO takes into use is a chain member.
   if { [string match spare_* $name] && [string match SDFH* $master] } {
-    incr spare_flops
-    continue
+    set tied 0
+    foreach {whole pin net} $pins {
+      if { $pin eq "SE" && [regexp {^\\?spare_[a-z0-9]+_\d+_lo_\d+\s*$} $net] } {
+        set tied 1
+      }
+    }
+    if { $tied } {
+      incr spare_flops
+      continue
+    }
   }
   if { [regexp {^(DFF|SDFL|DHL|DLL)} $master] } {
     lappend other_flops "$name ($master)"
