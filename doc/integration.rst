@@ -12,7 +12,8 @@ recorded in ``runs/``.
 ========
 
 ``make views`` writes the hand-off views of the routed block, after the
-leakage ECO, into ``build/flow/vt/final/views`` and then reads each of them
+metal-only ECO of release 1.4 (section 11), into
+``build/flow/metal/final/views`` and then reads each of them
 back (``make views-check``): the LEF and each Liberty model are linked in the timing tool,
 the GDS is read in KLayout with the withdrawn-shape check, the netlist's ports
 are compared with the LEF's pins, both SDC files and the scan DEF are read
@@ -39,8 +40,12 @@ View                      Content
 
 The leakage ECO changes cells' thresholds only, so the Liberty models, the GDS
 and the netlist differ from the base database's while the LEF and the
-parasitics do not. The LEF is written from the base database, and the ECO's own abstract
-must equal it but for blockages on the RVT implant layers. The ECO's SPEF must
+parasitics do not. The metal-only ECO changes signal wires and the
+connections of 36 spare cells, so the netlist, GDS, SPEF, Liberty models and
+scan DEF are new in release 1.4, while no pin, cell or blockage moves. The LEF is written from the base database, and the final layout's own abstract
+must equal it but for blockages on the RVT implant layers, so the LEF of
+release 1.4 is byte for byte release 1.3's (sha256 3ef9bf2408855e89, run
+R23). The ECO's SPEF must
 equal the base's but for cell names, with a few nets whose resistors the
 extractor numbers in another order at the same totals. Standard cells are LVT
 and RVT, and the clock tree and the spare cells are LVT.
@@ -192,6 +197,36 @@ acknowledged with its spill-in offsets. The outcomes where requests meet on
 one slot or bank are given in the *Phyllite-LPD interface specification*,
 section 6.
 
+6.1 Configuration
+-----------------
+
+A configuration packet (a beat with ``fill_type`` 1) writes the registers
+below; it is never acknowledged and takes no queue entry. A packet that
+completes at edge a applies to every line that completes after edge a and to
+every lookup registered at edge a or later.
+
+============  ===================  ===========  ===============================================
+Register      Packet field         Reset value  Function
+============  ===================  ===========  ===============================================
+enable        ``fill_data[0]``     1            lookups can hit
+policy        ``fill_data[1]``     0            offset 0 may be taken as an entry
+entry fill    ``fill_data[2]``     0            with policy 1, offset 0 fills the lowest
+                                                invalid entry (new in release 1.4)
+prefix limit  ``fill_data[7:4]``   14           most legacy prefixes in a decode
+============  ===================  ===========  ===============================================
+
+With policy 1 and entry fill 0, a line with no valid entry gets offset 0 as
+entry 0, as in release 1.3. With both at 1, a line with at least one invalid
+entry gets offset 0 as its lowest-numbered invalid entry k, which is then an
+entry like the others: its vector is stored as vector k, lookups can hit on
+it, and its spill-in valid and offset return on the acknowledge as entry k.
+A line with four valid entries is unchanged, and with policy 0 entry fill
+changes nothing. ``fill_data[3]`` and the other bits stay ignored. The fetch
+unit sets entry fill to get a chain from byte 0 in every line that it enters
+by fall-through. Since entry fill is 0 after reset, a core that never sets it
+sees the release 1.3 behaviour. The *Phyllite-LPD interface specification*,
+sections 2, 3.1 and 3.2, gives the exact rules.
+
 7. Port budgets
 ===============
 
@@ -228,8 +263,16 @@ input registers about 265 to 305 ps after the edge at ``clk``. The core's tree m
 ============
 
 Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
-100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15 hold 689, each from
-``scan_in[i]`` to ``scan_out[i]``. ``lpd_scan.def`` lists every chain in its
+100 MHz on ``clk``. Chains 0 to 13 hold 690 scan flops and chains 14 and 15 hold 689, each from
+``scan_in[i]`` to ``scan_out[i]``. Chain 13 held 689 until release 1.4,
+whose metal-only ECO passes it through the spare flop that holds entry fill
+(``spare_chains_09_dff_0``, in the start chains' column at y = 196 um),
+between ``u_queue.g_entry[0].vector[226]`` and
+``u_queue.g_entry[2].vector[150]`` in the east channel; the two links run
+about 130 um each way, driven by the existing hold buffer on the way in and
+by the spare cluster's BUFx4f on the way out. No chain of 14 or 15 passes
+the west part, so the added flop could not join a nearer chain without
+making one chain two flops longer than another. ``lpd_scan.def`` lists every chain in its
 SCANCHAINS section with its flops in shift order, each entered at SI and left
 at QN. Each scan flop drives QN, the complement of its stored bit, so the
 chains of 690 flops do not invert from ``scan_in`` to ``scan_out`` and the
@@ -237,7 +280,7 @@ chains of 689 do. Within each chain the flops behind one clock gate follow
 each other. The store's chip and write enables are held low
 while ``scan_enable`` is high, so shifting never writes the macros, and the
 macros are not on any chain. The chains are stitched by placement, so their
-order is given by the scan DEF of the views. The 72 spare flops are scan flops held off
+order is given by the scan DEF of the views. The other 71 spare flops are scan flops held off
 the chains with SE and SI tied low (section 11).
 
 9. Store macro
@@ -298,7 +341,8 @@ holds and that chain grows by one flop. The change lists the spares it takes
 into use for ``scripts/check_spares.py`` (``--used``), which then checks the
 rest as before. The clusters and the logic that a change in each region can
 reach are listed below, with the largest distance from a logic cell of the
-region to a complete cluster in the layout of run R19.
+region to a complete cluster in the layout of run R19, before any spare was
+used (section 11.1 gives the distances that remain).
 
 ===============================  ========  ===============================================  =============
 Region                           Clusters  Logic there                                      Distance (um)
@@ -316,3 +360,74 @@ tables that is repeated for several offsets uses the clusters beside each
 offset's band. The spares are excluded from the leakage ECO and from
 every repair, and the clusters' places are fixed, so the list holds for every
 later release built from these scripts.
+
+11.1 First use: entry fill (release 1.4)
+----------------------------------------
+
+Release 1.4 adds the entry fill register (section 6.1) to the release 1.3
+layout by metal and via changes only. The change is an edit list,
+``eco/entry_fill.eco``, written by ``eco/entry_fill.py`` from the logic
+below and the nets of the release 1.3 netlist (QN is a flop's complement):
+
+- the register: a spare scan flop on the ungated tree, loaded through the
+  cluster's AOI22 as a hold multiplexer when the configuration gate's enable
+  (packet or reset) is high, with the value ``rst_n & fill_data[2]`` from a
+  NAND2 and the hold select from an inverter;
+- policy and entry fill from a NOR2 beside the policy flop, carried 180 um
+  south to the entry logic by the cluster's BUFx4f;
+- the default entry's net driven by an OR2 of the old term and ``policy &
+  entry fill & !valid[0]``, with the old AND5 moved to a net of its own;
+- for entries 1 to 3, the lower-valid terms (NAND2, NAND3, OR2), the taken
+  term (NOR2), the valid bit set (NAND2) and each of the 18 offset bits
+  cleared (NOR2, or a NOR3, AOI21 or AOI22 wired as one) in front of the
+  first side-band stage, where the offset's inverter or hold buffer was
+  driven before.
+
+The spares taken are listed below by region and kind (run R23).
+
+=========  ===========================================================  =====
+Region     Kinds                                                        Count
+=========  ===========================================================  =====
+Strip      NOR2 8, NAND2 4, NOR3 4, AOI21 4, AOI22 3, OR2 2, AND2 1,    27
+           NAND3 1
+Decode     NOR2 3, BUFx4f 1                                             4
+Chains     SDFHx1 1, AOI22 1, NAND2 1, INVx2 1, BUFx4f 1                5
+Total      in seven clusters: strip 00, 01, 08 and 09, decode 00 and     36
+           19, chains 09
+=========  ===========================================================  =====
+
+The edit list holds 321 edits: 36 spares taken, 36 nets created, 106 pins
+cut (83 tie-offs of used spare inputs, the 21 flop and buffer inputs that
+move onto the new logic, the old AND5's output and one scan link) and 142
+connected, and one line that names the RTL register that the spare flop
+holds. The 18 inverters that drove the offset
+bits keep their places and drive nets with no load. Chain 13 passes through
+the new flop (section 8).
+
+The stage ``make metal`` reads the leakage ECO's database, applies the edits
+in order and stops on the first whose precondition fails: a spare taken must
+have every input on a tie net of its own cluster and no output on a net, a
+pin cut must be on the net named, a pin connected must be free and the net
+must exist. It then checks that no instance was added, removed, moved,
+resized or turned and that no input is left open, reroutes the touched nets
+alone (incremental global routing with their wires removed, then detailed
+routing), checks that the grid's shapes are unchanged, traces the scan
+chains again and times every touched net. The router rerouted the 99
+touched nets and rewired one neighbour, with no violation. The frozen check
+of the level's sign-off then compares the result with the release 1.3
+layout: ports, pins, outline, placement, the cells and fill
+(``base_layers``), the clock tree and the layers from V7 up are unchanged.
+
+The equivalence proof pairs the new register with its spare flop through
+the edit list's register line, since the new RTL's synthesis never produced
+this netlist.
+
+After the change 1,116 spares remain, 65 clusters of them whole. A whole
+cluster is what the reach rule counts, so the largest distances to one grew
+where clusters were used in part: 51.6 um in the strip's west end (limit
+19), 27.9 um in the decode array's north and south ends and 21.5 um in the
+start chains (limit 15), while the channels and the pick fence keep theirs.
+The used clusters' other cells are still tied and free, and the spare list
+marks each spare as used or free. A later change in those corners takes
+them, or the nearest whole cluster, with longer wires.
+
