@@ -92,3 +92,39 @@ DR-18  minor     The distance was not defined, and measured to   Defined to the 
 DR-19  minor     Cluster area times 72 did not give the stated   Area stated per cluster with its tie cells and as   run R18
                  total, and the share's base was not named       a share of the layout's standard-cell area
 =====  ========  ==============================================  ==================================================  ==========================
+
+4. Cases of the entry fill change
+=================================
+
+The entry fill change of release 1.4 (the interface specification's
+sections 2, 3.1 and 3.2) was worked through case by case from its text and
+its metal-only form before the layout was changed. Each case below gives
+what would go wrong, the fix or the reason for none, and the testbench run,
+planted fault or layout check that covers it.
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+DR-20  serious   A packet that sets entry fill completes at      Entry fill takes the configuration registers'       ``entry_fill`` (four
+                 edge a and a line at a + 1: a register written  timing: written one edge after its packet, so a     changes between two
+                 a cycle late, or read by the line at its own    line that completes after the packet sees it, as    lines, one beside a
+                 edge, gives that line the old entries           the specification's section 3 places it             lookup), ``random``
+DR-21  serious   An invalid entry's offset field holds whatever  The taken entry's offset is cleared in F0 with its  ``entry_fill`` (every
+                 the sender left there; a taken entry that kept  valid bit set, in the RTL and in the edit list's    invalid entry carries a
+                 it would start its chain there, not at 0        18 offset gates                                     nonzero offset), planted
+                                                                                                                     fault 13
+DR-22  moderate  The reset value of entry fill never reaches an  None: the value is the specification's, so that     ``make equiv`` and the
+                 output, since policy resets to 0 and every      the block acts as release 1.3 until a packet sets   sign-off's ``equiv`` and
+                 packet that sets policy writes entry fill too;  it. It is listed as not covered in the testbench's  ``rtl``
+                 no bench can tell a wrong reset value           notes, and the proofs compare it
+DR-23  moderate  The new flop can join only chains 13 to 15 (689 Chain 13 passes through it between two queue       sign-off ``slack`` in mode
+                 flops) without making one chain two longer      flops in the east channel, with a hold buffer       ``shift``, ``make
+                 than another, and none of them reaches the      driving the way in and the cluster's BUFx4f the     scan-sim``
+                 west part: 130 um links each way, whose hold    way out, so no functional net carries the long
+                 and slew in shift mode must hold                wires
+DR-24  moderate  The change adds a term to entry 0's path and    Timed before it was taken up: the paths through     ``make metal``
+                 gates to every offset bit of entries 1 to 3;    the new logic keep over 250 ps of setup at the      (``metal_paths.rpt``),
+                 on a path with 30 ps of slack it would fail     slow corner and the side-band paths keep their      sign-off ``slack``
+                 setup in metal alone                            hold buffers, which now follow the new gates
+=====  ========  ==============================================  ==================================================  ==========================
+
