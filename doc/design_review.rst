@@ -117,11 +117,11 @@ DR-22  moderate  The reset value of entry fill never reaches an  None: the value
                  output, since policy resets to 0 and every      the block acts as release 1.3 until a packet sets   sign-off's ``equiv`` and
                  packet that sets policy writes entry fill too;  it. It is listed as not covered in the testbench's  ``rtl``
                  no bench can tell a wrong reset value           notes, and the proofs compare it
-DR-23  moderate  The new flop can join only chains 13 to 15 (689 Chain 13 passes through it between two queue       sign-off ``slack`` in mode
-                 flops) without making one chain two longer      flops in the east channel, with a hold buffer       ``shift``, ``make
-                 than another, and none of them reaches the      driving the way in and the cluster's BUFx4f the     scan-sim``
-                 west part: 130 um links each way, whose hold    way out, so no functional net carries the long
-                 and slew in shift mode must hold                wires
+DR-23  moderate  The new flop can join only chains 13 to 15      Chain 13 passes through it between two queue        sign-off ``slack`` in mode
+                 (689 flops) without making one chain two        flops in the east channel, with a hold buffer       ``shift``, ``make
+                 longer than another, and none of them reaches   driving the way in and the cluster's BUFx4f the     scan-sim``
+                 the west part: 130 um links each way, whose     way out, so no functional net carries the long
+                 hold and slew in shift mode must hold           wires
 DR-24  moderate  The change adds a term to entry 0's path and    Timed before it was taken up: the paths through     ``make metal``
                  gates to every offset bit of entries 1 to 3;    the new logic keep over 250 ps of setup at the      (``metal_paths.rpt``),
                  on a path with 30 ps of slack it would fail     slow corner and the side-band paths keep their      sign-off ``slack``

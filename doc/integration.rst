@@ -107,8 +107,8 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 909 ps) and its static drop at the typical corner
-are listed below. They come from the sign-off command in run R19, on the
-layout after the leakage ECO.
+are listed below. They come from the sign-off command in run R24, on the
+layout after the metal-only ECO of release 1.4.
 
 ==========================  ===========
 Figure                      Value
@@ -116,7 +116,7 @@ Figure                      Value
 Total power                 53.5 mW
 Macros (typical view)       28.1 mW
 Clock network               4.8 mW
-Spare cells                 0.10 mW
+Spare cells                 0.11 mW
 Leakage                     2.09 mW
 Leakage of the macros       2.06 mW
 Static drop, VDD            1.11% (7.8 mV)
@@ -128,7 +128,7 @@ bumps add theirs, and the sum must stay within 3% of the supply. Each macro's
 power is the typical Liberty view's, so the macro part is an estimate.
 
 Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.44 mW by the project's
-leakage check (run R19): 0.37 mW of standard cells from the slow Liberty and
+leakage check (run R24): 0.37 mW of standard cells from the slow Liberty and
 the macros' 2.06 mW from their typical view, since the kit has no slow one.
 The real macro figure at 100 C will be higher. Of the standard cells, 77% are
 RVT and 23% LVT, the clock tree and the spare cells among the latter.
@@ -139,7 +139,7 @@ RVT and 23% LVT, the clock tree and the spare cells among the latter.
 ``clk`` enters at the north edge and drives one tree over every register and
 all sixteen macros. The insertion delay from the clock pin to the registers
 and macros in mode ``func`` is listed below, from the project's clock-tree
-check on the final layout of run R19. The L1 and fetch trees must be
+check on the final layout of run R24, equal to R19's. The L1 and fetch trees must be
 built to the same insertion at each corner, because the port budgets below
 carry no skew allowance.
 
@@ -181,7 +181,7 @@ completed at or before its edge and has not yet committed, when the enable is
 clear, during the sweep, or when none of the slot's vectors contains the
 target. The block takes one lookup and one line in every cycle, on different
 line banks, at 64 offsets per cycle. The workload run of the testbench
-measured the figures below in run R19, and at 32 offsets in run R06.
+measured the figures below in run R24, and at 32 offsets in run R06.
 
 =================================  ===========  ===========
 Figure                             Measured     Target
@@ -253,7 +253,11 @@ layout R19 rebuilt byte for byte), as the *Phyllite-LPD port arcs* table
 gives in full. The leakage ECO made the port paths slower than release 1.1's
 (507 ps): the longest response clock to output is 601 ps and the fill input
 setup 90 ps, each still meeting its budget with at least 30 ps of setup
-slack.
+slack. The table was not written again for release 1.4. The metal-only ECO
+touches one net on a port's path, a leaf net of the ``scan_enable`` tree
+that gained the new flop's SE pin, and no other net between a port and its
+register; its new views' models were read back but not compared arc by arc
+with the flat layout.
 The core must apply its 5% derates to the models too, since their
 clock-to-output arcs carry none. The block asks for up to 191 ps of input
 hold at ``clk`` (``scan_in`` and ``fill_*``), because its clock reaches the

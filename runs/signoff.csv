@@ -33,3 +33,20 @@ lpd_eco,setup_slack_ns,0.038071
 lpd_eco,synth_cells,50708
 lpd_eco,timed_endpoints,46742
 lpd_eco,wire_length_um,542348
+lpd_metal,bench_lines_per_kcycle,1000
+lpd_metal,bench_lookup_latency_cycles,4
+lpd_metal,bench_lookups_per_kcycle,1000
+lpd_metal,bench_offsets_per_cycle,64
+lpd_metal,cell_area_um2,9623.44
+lpd_metal,core_area_um2,31666.4
+lpd_metal,die_area_um2,33254.5
+lpd_metal,excepted_endpoints,0
+lpd_metal,exceptions,2
+lpd_metal,hold_slack_ns,0.011487
+lpd_metal,line_rate_per_kcycle_at_64_offsets,1000
+lpd_metal,period_ns,0.909
+lpd_metal,power_mw,53.5203
+lpd_metal,setup_slack_ns,0.038071
+lpd_metal,synth_cells,50503
+lpd_metal,timed_endpoints,46746
+lpd_metal,wire_length_um,543595
