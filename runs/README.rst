@@ -48,6 +48,8 @@ R19  8bb217f  sign-off         +38.1           0         +11.5 (fast)   0 edges 
 R20  8bb217f  sign-off, base   +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
 R21  8bb217f  release, base    +70.6           0         +12.6 (fast)   0 edges   0 (0 deck)    9,623
 R22  a3c61c4  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
+R23  d1e973a  metal-only ECO   +32.6           0         +11.5 (fast)   n/a       0             9,623
+R24  eda46a1  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -93,6 +95,11 @@ The records are listed below.
 - ``r20_base_release_record.rst``: the base's sign-off run with its record,
   its release run, and the second run of the leakage ECO with the record
   check.
+- ``r23_entry_fill_eco.rst``: release 1.3 rebuilt from the frozen sources,
+  the entry fill change as an edit list of spare cells, the chain choice,
+  the ECO stage's figures and the equivalence by register map.
+- ``r24_metal_signoff.rst``: whole sign-off run of the metal-only ECO from a
+  fresh clone, which recorded its figures, before and after.
 
 3. RTL freeze
 =============
@@ -104,4 +111,7 @@ outline that 62% utilization of the frozen netlist gives is fixed in the
 flow: a die of 149.472 by 222.480 um (33,255 um2) and a core of 145.152 by
 218.160 um (31,666 um2), 1.503 times as tall as wide. R12 widened the pin
 channels within that core. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Release 1.4 changed the function (the entry fill
+register, commits d3ceab0 and 57e9b54) and reached the layout by a
+metal-only ECO; the release 1.3 RTL that the layout is built from stays in
+``frozen/release-1.3``.
