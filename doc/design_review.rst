@@ -128,3 +128,24 @@ DR-24  moderate  The change adds a term to entry 0's path and    Timed before it
                  setup in metal alone                            hold buffers, which now follow the new gates
 =====  ========  ==============================================  ==================================================  ==========================
 
+5. Findings of the decode-fix analysis
+======================================
+
+The specification's cost of a decode-table fix (section 13) was tested on
+one entry, 0F 0E, against the release 1.3 netlist (integration notes,
+section 11.2).
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+DR-25  moderate  The plan costs a wrong decode-table entry as a  None in the layout. Section 13 now gives the cost   run R23
+                 term of two to four inputs and an OR into the   per start byte, with the three-input kinds as the
+                 length for each offset. For 0F 0E the term,     limit, and a table fix is costed and proved with
+                 second byte is 0E, has eight literals and is    the decode fix scripts before it is taken up
+                 built from two to five existing nets. It must
+                 clear the ModRM decision of each of the 63
+                 start bytes in F2, since an OR cannot lower a
+                 length. The fix takes 151 spares, with every
+                 NAND3 in reach, and leaves 17 three-input
+                 gates besides AOI22 for a second entry
+=====  ========  ==============================================  ==================================================  ==========================

@@ -435,3 +435,133 @@ The used clusters' other cells are still tied and free, and the spare list
 marks each spare as used or free. A later change in those corners takes
 them, or the nearest whole cluster, with longer wires.
 
+11.2 A decode-table fix: 0F 0E
+------------------------------
+
+The opcode tables give 0F 0E a ModRM byte (class ``M``), because Intel's table
+leaves the entry blank and the nearest defined opcode in its row takes one.
+AMD's manuals define 0F 0E as FEMMS, which has no ModRM byte. A fix takes the
+ModRM byte away from this entry. A start byte 0F followed by 0E then decodes
+to a length of 2 at both address sizes, with no SIB byte and no displacement,
+and the byte after 0E no longer counts for the line-end check. This section
+gives the cost of that fix in spares and slack, from run R23 on the layout of
+release 1.3. Release 1.4 keeps that decode array and its spares unchanged.
+
+The ModRM presence of map 0F is a class of the byte after the escape
+(``two_modrm`` in ``lpd_decode_byte``). It is decoded in F2, once for each
+start byte of the line, where the body decode for start byte k forms
+``has_modrm`` from the map-0F form and the class of byte k + 1. ``has_modrm``
+sets the position of the last byte for the line-end check, adds the ModRM byte
+to both length sums and, through the memory-operand flag, enables the SIB byte
+and the displacement. F3 only picks, for each offset, the body after its
+prefix run, so the offsets' logic does not change. In the RTL the fix is a
+term "byte k + 1 is 0E" that clears the map-0F part of ``has_modrm``, and it
+is repeated for start bytes 0 to 62. Start byte 63 needs nothing, because its
+second byte lies outside the line.
+
+Synthesis has flattened the body decode. At the three start bytes below the
+netlist holds a net for "start byte is 0F", one for the map-0F form and one
+for ``has_modrm``, but none that decodes "second byte is 0E" or the map-0F
+ModRM class of the second byte. Clearing the ``has_modrm`` net alone is not a
+fix, because synthesis also built the decision into other nets (at start byte
+30 it leaves two of the eight length bits wrong).
+``scripts/decode_fix_cost.py`` therefore searches the cone of each start byte
+for a join point, a net or those of its branches that reach only that start
+byte's length bits, where the term can enter through one gate. It builds the
+term from product terms of the second byte that already exist, with the
+inverter, two-input and three-input kinds of the clusters (AOI22, XOR2, BUFx4f
+and the flip-flop are not used). It then fits the gates of all 63 start bytes
+to the clusters within the specification's distance of each join, and proves
+every fitted join with an SMT solver against the original cone. The proof
+requires both length fields (``length32`` and ``length16``) to read 2 where
+the start byte is 0F and the next byte is 0E, and every body bit to stay
+unchanged in all other cases. The solver refuted a planted join that leaves
+the net unchanged, and a simulation of 8,192 lines against a model of the
+tables agrees with it. ``scripts/decode_fix_paths.tcl`` times each join at the
+slow corner with the sign-off extraction of the layout. An added gate with its
+wires is counted as 30 ps, as the specification estimates.
+
+The three start bytes below lie in the north, middle and south of the decode
+logic. The spares are those of the fitted solution. The slack through the join
+is the worst setup slack through the cut loads before the fix. The slack after
+the fix also counts the path from the term's inputs.
+
+==========  ======================  ================================  ===================  ====================  ==========  ==========  ==========
+Start byte  Join cell, centre (um)  Existing nets in the term         Spares               Clusters in reach     Length      Through     After the
+                                                                                           (distance, um)        bits (ps)   join (ps)   fix (ps)
+==========  ======================  ================================  ===================  ====================  ==========  ==========  ==========
+3           ``_054516_``            byte 4 as ``00xxxxxx``,           NAND3, NOR2, OR2     ``decode_20`` (7.1),  40.1        152.3       30.0
+            (16.31, 208.84)         ``xx00xxxx`` and ``xxxxx110``,                         ``decode_21`` (9.9)
+                                    and its bit 3
+30          ``_057744_``            byte 31 as ``0000xxxx``,          NAND2, OAI21         ``decode_10`` (8.1),  51.8        98.2        10.0
+            (7.13, 125.42)          ``xxxx11xx`` and ``xxxxxx10``,                         ``decode_08`` (9.7)
+                                    and the join net's complement
+60          ``_057695_``            byte 61 as ``00xxxxxx``,          two NAND2, OAI21     ``strip_00`` (10.6),  41.5        145.8       31.7
+            (7.64, 22.01)           ``xx00xxxx``, ``xxxx11xx`` and                         ``strip_08`` (13.3)
+                                    ``xxxxxx10``, and the join
+                                    net's complement
+==========  ======================  ================================  ===================  ====================  ==========  ==========  ==========
+
+The slack at the length bits agrees with the sign-off timing of the same
+endpoints within 0.1 ps. The body logic of start bytes 53 to 62 is placed in
+the strip south of the macro array, so their joins reach strip clusters, and
+those of start bytes 0 and 1 reach ``chains_10``. At start bytes 3 and 30 the
+term limits the slack after the fix, because a product term that it reuses
+arrives about 30 ps after the join net and passes through two or three added
+gates.
+
+Over all 63 start bytes the term takes three or four existing nets at 57 start
+bytes, five at five and two at one, and each fix needs one to three spares.
+The cheapest way for each start byte, taken alone, would need more NAND3 and
+OAI21 cells than the clusters in reach hold. The fitted solution serves every
+start byte with setup met, as listed below against the logic spares of the 26
+clusters that some join reaches (the 22 clusters of the decode array,
+``chains_10`` and ``strip_00``, ``strip_01``, ``strip_08`` and ``strip_09``).
+
+=======  =============  ===================  ===========  ====
+Kind     Cheapest ways  Fitted, setup met    In reach     Left
+=======  =============  ===================  ===========  ====
+INVx2    3              1                    52           51
+NAND2x1  20             28                   52           24
+NOR2x1   8              10                   52           42
+AND2x2   5              11                   26           15
+OR2x2    6              14                   26           12
+AOI21x1  9              18                   26           8
+OAI21x1  36             24                   26           2
+NAND3x1  46             26                   26           0
+NOR3x1   4              19                   26           7
+Total    137            151                  312          161
+=======  =============  ===================  ===========  ====
+
+The joins have 45.7 to 283.1 ps of setup slack before the fix, so one gate in
+series fits at every join, and at 5 of the 63 fitted joins a second gate would
+not. With the term's path counted, the least slack after the fitted fix is 4.0
+ps (start byte 28), and 22 start bytes keep less than 30 ps. The layout was
+not changed, so the new wires were neither routed nor extracted, hold was not
+timed, and the extra load of the term on the nets it reuses is not in the
+figures. The reach is measured from the cell that drives the join net, not
+from the drivers of the term's inputs, and the fitted solution spreads the
+gates of 29 start bytes over two clusters each.
+
+Where the proof lets the term use cases that the surrounding logic ignores,
+one gate suffices at 54 start bytes, often on a single bit of the second byte,
+and all 63 fit with 74 spares and setup met. Such a join depends on how
+synthesis shaped each cone, so it holds for this netlist only and must be
+proved again after any new synthesis.
+
+The provision serves this fix, with little to spare. Every start byte gets a
+proved fix within reach and with setup met at the slow corner, but the fix
+takes every NAND3 and 24 of the 26 OAI21 cells in reach. A second table entry,
+which again touches all 63 start bytes, would find 17 NOR3, AOI21 and OAI21
+cells left in reach beside the AOI22 cells, which these fixes do not use. The
+specification's description of such a fix holds for this entry only in part.
+The term has two to four inputs at 58 start bytes and five at the other five,
+but only because synthesis left product terms of the second byte to reuse,
+since the term itself has eight literals. It joins the ModRM decision of each
+start byte in F2 rather than the length, because an OR cannot lower a length
+of 3 or more to 2, and it is repeated for each of the 63 start bytes, not for
+each offset.
+
+The figures come from ``scripts/decode_fix_cost.py`` and
+``scripts/decode_fix_paths.tcl``, run by hand for this note and not in the
+test command; the review table's DR-25 gives the finding.

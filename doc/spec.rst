@@ -391,9 +391,15 @@ low and every output open. A metal-only ECO connects the gates that it needs
 and leaves the rest tied.
 
 The mix follows the fixes that this block is likely to need. A wrong entry in
-the decode tables takes a term of two to four inputs and an OR into the
-length, repeated for each byte offset that the fix touches, which is why the
-decode array gets the most clusters. A term in the write queue's ordering or
+the decode tables takes, for each start byte that the entry can begin at, a
+term of the following byte that clears or sets a decision of the body decode
+in F2 (an OR into the length cannot lower a length). The term reuses product
+terms of that byte that synthesis left, two to five existing nets, through
+one to three spare gates, and the three-input kinds run out first: the entry
+0F 0E costs 151 spares over 63 start bytes, every NAND3 of the 26 clusters in
+reach among them (integration notes, section 11.2). That is why the decode
+array gets the most clusters, and why a table fix is costed and proved
+before it is taken up. A term in the write queue's ordering or
 in the lookup pick takes an AND-OR or an XOR compare. An inverted or gated
 select takes an inverter and a NAND or NOR. A register added in a control
 path takes a flip-flop, and a new wire of some length takes a buffer. Each
