@@ -445,7 +445,10 @@ ModRM byte away from this entry. A start byte 0F followed by 0E then decodes
 to a length of 2 at both address sizes, with no SIB byte and no displacement,
 and the byte after 0E no longer counts for the line-end check. This section
 gives the cost of that fix in spares and slack, from run R23 on the layout of
-release 1.3. Release 1.4 keeps that decode array and its spares unchanged.
+release 1.3. Release 1.4 keeps that decode logic, but its entry fill change
+took 36 spares in clusters that this fit also uses (``strip_00``,
+``strip_01``, ``strip_08``, ``strip_09``, ``decode_00`` and ``decode_19``),
+so on the release 1.4 layout the fit must be made again without them.
 
 The ModRM presence of map 0F is a class of the byte after the escape
 (``two_modrm`` in ``lpd_decode_byte``). It is decoded in F2, once for each
