@@ -469,10 +469,12 @@ module lpd_tb;
   int            bench_errors = 0;
 
   response_t     expected_at [longint];
+  string         lookup_case [longint];
   logic          silent_at [longint];
   longint        commit_due [logic [SLOT_BITS-1:0]];
   logic [ENTRIES-1:0]             spill_valid_due [logic [SLOT_BITS-1:0]];
   logic [ENTRIES*OFFSET_BITS-1:0] spill_offset_due [logic [SLOT_BITS-1:0]];
+  string                          spill_case [logic [SLOT_BITS-1:0]];
   logic [SLOT_BITS-1:0]           acknowledged [$];
   beat_t         offer_at [longint];
   beat_t         last_line [logic [SLOT_BITS-1:0]];
@@ -626,11 +628,13 @@ module lpd_tb;
     if (expected_at.exists(lookup_edge)) begin
       if (response_valid !== 1'b1 || response_hit !== expected_at[lookup_edge].hit
           || response_vector !== expected_at[lookup_edge].vector) begin
-        bench_error($sformatf("lookup from edge %0d: valid %b hit %b vector %016h, test expects hit %b vector %016h",
+        bench_error($sformatf("lookup from edge %0d: valid %b hit %b vector %016h, test expects hit %b vector %016h%s",
                               lookup_edge, response_valid, response_hit, response_vector,
-                              expected_at[lookup_edge].hit, expected_at[lookup_edge].vector));
+                              expected_at[lookup_edge].hit, expected_at[lookup_edge].vector,
+                              lookup_case.exists(lookup_edge) ? {" for ", lookup_case[lookup_edge]} : ""));
       end
       expected_at.delete(lookup_edge);
+      lookup_case.delete(lookup_edge);
     end
     if (fill_ack_valid === 1'b1) begin
       acknowledged.push_back(fill_ack_slot);
@@ -643,12 +647,14 @@ module lpd_tb;
       end
       if (spill_valid_due.exists(fill_ack_slot)) begin
         if (!spills_as_due(fill_ack_slot)) begin
-          bench_error($sformatf("slot 0x%03h spill valid %b offsets %06h, test expects %b %06h",
+          bench_error($sformatf("slot 0x%03h spill valid %b offsets %06h, test expects %b %06h%s",
                                 fill_ack_slot, fill_ack_spill_valid, fill_ack_spill_offset,
-                                spill_valid_due[fill_ack_slot], spill_offset_due[fill_ack_slot]));
+                                spill_valid_due[fill_ack_slot], spill_offset_due[fill_ack_slot],
+                                spill_case.exists(fill_ack_slot) ? {" for ", spill_case[fill_ack_slot]} : ""));
         end
         spill_valid_due.delete(fill_ack_slot);
         spill_offset_due.delete(fill_ack_slot);
+        spill_case.delete(fill_ack_slot);
       end
     end
     if (silent_at.exists(lookup_edge)) begin
@@ -1782,6 +1788,7 @@ module lpd_tb;
     require(spill_valid_due.size() == 0, "acknowledge of every corpus line");
     $display("corpus: %0d lines, %0d model differences", lines.size(), mismatches);
     test_instruction_corpus();
+    test_prefix_runs();
   endtask
 
   localparam string INSTRUCTIONS = "tests/cases/decode_lengths.txt";
@@ -1872,6 +1879,128 @@ module lpd_tb;
     settle();
     require(packed_lines > 100, "instruction corpus packed into lines");
     $display("instruction corpus: %0d lines, %0d model differences", packed_lines, mismatches);
+  endtask
+
+  // ===========================================================================
+  // Prefix runs at the prefix limit
+  // ===========================================================================
+
+  localparam int PROBE_STRIDE = 16;
+
+  typedef struct {
+    int count;
+    int limit;
+  } probe_line_t;
+
+  probe_line_t probe_lines [logic [SLOT_BITS-1:0]];
+  longint      probe_edge = 0;
+
+  // Lookups at the probes of an acknowledged line, one per edge. Under the
+  // lower limit each chain holds its own probe alone.
+  function automatic void look_up_probes(input logic [SLOT_BITS-1:0] slot);
+    probe_line_t line;
+    beat_t       beat;
+    int          start;
+    line = probe_lines[slot];
+    beat = last_line[slot];
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (beat.entry_valid[k]) begin
+        start = int'(beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS]);
+        probe_edge = (probe_edge > next_edge) ? probe_edge + 1 : next_edge + 1;
+        schedule_lookup(probe_edge, slot, start);
+        if (line.count > line.limit) begin
+          expect_response(probe_edge, 1'b1, LINE_BYTES'(1) << start);
+          lookup_case[probe_edge] = $sformatf("the prefix run at offsets %0d to %0d under prefix limit %0d",
+                                              start, start + line.count - 1, line.limit);
+        end
+      end
+    end
+    probe_lines.delete(slot);
+  endfunction
+
+  // Prefix runs that end at every byte of the line, under the prefix limit
+  // one below their count and equal to it. A probe is a run of 1 to 14
+  // legacy prefixes and 90, on a fill of 90, and one line holds four probes
+  // 16 bytes apart, one at each entry. A bad and an unknown decode both end
+  // a chain without a spill, so every run ends inside the line. The run
+  // summary adds the prefixes in blocks of 2, 4 and 8 bytes that offsets
+  // share, so a miscount shows only for some starts and ends.
+  task automatic test_prefix_runs();
+    beat_t                beat;
+    config_t              settings;
+    line_result_t         model;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 bad;
+    int                   start;
+    int                   lines;
+    int                   mismatches;
+
+    acknowledged.delete();
+    lines = 0;
+    mismatches = 0;
+    for (int count = 1; count < WINDOW_BYTES; count++) begin
+      for (int limit = count - 1; limit <= count; limit++) begin
+        send_config(1'b1, 1'b0, 4'(limit));
+        bad = count > limit;
+        for (int first = 0; first < PROBE_STRIDE; first++) begin
+          slot = SLOT_BITS'(SLOTS - 1 - lines);
+          beat.kind = 1'b0;
+          beat.slot = slot;
+          beat.mode = 2'(lines % 3);
+          beat.entry_valid = '0;
+          beat.entry_offset = '0;
+          for (int i = 0; i < LINE_BYTES; i++) begin
+            beat.data[8 * i +: 8] = 8'h90;
+          end
+          for (int k = 0; k < ENTRIES; k++) begin
+            start = first + PROBE_STRIDE * k;
+            if (start + count < LINE_BYTES) begin
+              for (int i = start; i < start + count; i++) begin
+                beat.data[8 * i +: 8] = LEGACY_PREFIXES[(i + lines) % 11];
+              end
+              beat.entry_valid[k] = 1'b1;
+              beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS] = OFFSET_BITS'(start);
+            end
+          end
+
+          // Every chain stops at its own probe, or runs on to the line end
+          spill_valid_due[slot] = bad ? '0 : beat.entry_valid;
+          spill_offset_due[slot] = '0;
+          spill_case[slot] = $sformatf("prefix runs of length %0d every %0d bytes from offset %0d under prefix limit %0d",
+                                       count, PROBE_STRIDE, first, limit);
+          probe_lines[slot] = '{count: count, limit: limit};
+
+          settings = '{enable: 1'b1, policy: 1'b0, entry_fill: 1'b0, prefix_limit: 4'(limit)};
+          model = resolve_line(beat.data, beat.mode, beat.entry_valid, beat.entry_offset, settings);
+          for (int k = 0; k < ENTRIES; k++) begin
+            start = int'(beat.entry_offset[OFFSET_BITS * k +: OFFSET_BITS]);
+            if (model.spill_valid[k] != spill_valid_due[slot][k] || model.spill_offset[k] != '0
+                || (bad && beat.entry_valid[k] && model.vectors[k] != LINE_BYTES'(1) << start)) begin
+              mismatches++;
+              bench_error($sformatf("model and prefix probe differ: count %0d limit %0d start %0d, model %b %0d %016h",
+                                    count, limit, start, model.spill_valid[k], model.spill_offset[k],
+                                    model.vectors[k]));
+            end
+          end
+
+          send(beat);
+          lines++;
+          while (fill_queue.size() > 1 || lookup_at.size() > 8) begin
+            while (acknowledged.size() > 0) begin
+              look_up_probes(acknowledged.pop_front());
+            end
+            cycles(1);
+          end
+        end
+      end
+    end
+    settle();
+    while (acknowledged.size() > 0) begin
+      look_up_probes(acknowledged.pop_front());
+    end
+    settle();
+    require(spill_valid_due.size() == 0 && probe_lines.size() == 0, "acknowledge of every prefix probe line");
+    $display("prefix probes: %0d lines, %0d model differences", lines, mismatches);
   endtask
 
   // ===========================================================================
