@@ -50,6 +50,7 @@ R21  8bb217f  release, base    +70.6           0         +12.6 (fast)   0 edges 
 R22  a3c61c4  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 R23  d1e973a  metal-only ECO   +32.6           0         +11.5 (fast)   n/a       0             9,623
 R24  eda46a1  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
+R25  6861dc0  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -99,7 +100,8 @@ The records are listed below.
   the entry fill change as an edit list of spare cells, the chain choice,
   the ECO stage's figures and the equivalence by register map.
 - ``r24_metal_signoff.rst``: whole sign-off run of the metal-only ECO from a
-  fresh clone, which recorded its figures, before and after.
+  fresh clone, which recorded its figures, before and after, and the record
+  run R25 on the release commit.
 
 3. RTL freeze
 =============

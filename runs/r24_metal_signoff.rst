@@ -99,10 +99,30 @@ passed as listed.
 The mutant check left one survivor, in the decoder's prefix run (mutant 6,
 ``u_decode.u_run.count2[62]`` stuck at 0), which R19's random run had
 caught: the random run's traffic changed when it began to draw the entry
-fill bit. A directed case for it followed this run (see R25). The reset
+fill bit. A directed sweep of prefix runs in the corpus run followed this
+run and catches it (section 3). The reset
 value of entry fill cannot reach an output (review item DR-22) and rests on
 the proofs. The DRC deck ran on 69 of the die's 345 windows, as the command
 draws them, and the macros' figures rest on their typical-only view. The
 slack of each path through the new logic is the ECO stage's, on the flow's
 extraction; the sign-off command reports its worst paths, none of which
 runs through the change.
+
+3. R25: record run on the release commit
+========================================
+
+The same clone, brought to commit 6861dc0 (the recorded figures, the
+records, the documents and the corpus run's prefix-run sweep), ran ``make
+signoff`` without ``--record`` in 61 minutes. Every layout stage found its
+inputs unchanged and rebuilt nothing; the sign-off command ran whole::
+
+    OPEN  goals        7 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN lpd_metal (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed against R24's figures, and the one open item is
+the listed leakage goal (2.093 mW). The mutant check caught 30 of 30 and 20
+of 20 with the new corpus sweep (mutant 6 by the corpus run), coverage stayed
+at 100% of lines and branches, and the timing, power and frozen figures
+equal R24's (setup +38.1 ps, hold +11.5 ps, 53.52 mW, 100 nets rerouted).
+
