@@ -6,7 +6,7 @@
 
 SIM_NETLIST  ?= $(FINAL_DIR)/$(TOP).v
 SCAN_NETLIST ?= $(SIM_NETLIST)
-SCAN_REPORT  ?= $(METAL_REPORTS)/scan_chains.rpt
+SCAN_REPORT  ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_CHAINS  ?= 16
 SCAN_DIR     ?= $(BUILD)/scan
 XPROP_DIR    ?= $(BUILD)/xprop

@@ -87,10 +87,11 @@ EQUIV_BUDGET  := 3600
 # RTL registers that spare flops hold in a metal-only ECO's netlist
 EQUIV_REGISTER_MAP ?=
 
-# The leakage ECO's netlist holds RVT cells beside the LVT ones, so the
-# checker reads both flavours, with the macro views last as in synthesis.
+# The final netlist holds SLVT cells beside the LVT ones where timing
+# repair swapped them, so the checker reads both flavours, with the macro
+# views last as in synthesis.
 EQUIV_LIBS    := $(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS)) \
-                 $(subst _LVT_,_RVT_,$(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS))) \
+                 $(subst _LVT_,_SLVT_,$(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS))) \
                  $(MEMORY_LIBS_SLOW)
 
 equiv:
