@@ -6,7 +6,15 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 909 [get_ports clk]
+# The 1.25 GHz grade's period, 800 ps. A sign-off mode or run may time the
+# same layout at another period through LPD_PERIOD (in ps), as the 1.1 GHz
+# grade's 909 ps.
+if {[info exists ::env(LPD_PERIOD)]} {
+    set period $::env(LPD_PERIOD)
+} else {
+    set period 800
+}
+create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold   8 [get_clocks core_clk]
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# func.sdc -- functional mode at 1.1 GHz
+# func.sdc -- functional mode at 1.25 GHz
 # ==============================================================================
 
 # Functional mode holds the scan flops on their data inputs and lets the

@@ -116,9 +116,13 @@ STAGE_CLOCK    = env time -o $(FLOW_LOGS)/$@.time -f '$@: elapsed %e s, peak mem
 
 CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl tools/pnr.mk
 
+# A latency left on a clock pin after the tree would time its registers as
+# ideal in every later stage.
 cts: place
 	$(call stage_changed,cts,place,$(CTS_INPUTS))
 	@if $(STAGE_TODO); then $(STAGE_CLOCK) $(PNR) $(PNR_SETTINGS) do-cts; fi
+	@if grep -q set_clock_latency $(FLOW_RESULTS)/4_cts.sdc; then \
+	  echo "cts: set_clock_latency left in 4_cts.sdc"; rm -f $(FLOW_BUILD)/cts.hash; exit 1; fi
 	$(call stage_done,cts)
 	@cat $(FLOW_REPORTS)/4_cts_summary.rpt $(FLOW_LOGS)/cts.time
 
@@ -140,10 +144,10 @@ route: cts
 
 FINAL_INPUTS   = flow/final.tcl flow/routed_image.tcl flow/stage_report.tcl
 
-# The routed base database (the place-and-route flow and its hold ECO) is
-# published in BASE_DIR. The level's final layout, FINAL_DIR, is the leakage
-# ECO's, which starts from the base (eco/eco.mk).
+# The routed database after the closing ECO (setup and hold repair on the
+# routed layout) is published in FINAL_DIR.
 BASE_DIR       = $(FLOW_BUILD)/final
+FINAL_DIR      = $(BASE_DIR)
 
 # Copies one variant's final views into a folder and draws the picture.
 # The merged GDS leaves fakeram_256x64 empty, because the kit ships no
@@ -205,25 +209,21 @@ eco: final
 VIEWS_DIR          = $(FINAL_DIR)/views
 VIEWS_WORK         = $(FLOW_BUILD)/views
 VIEWS_THREADS     ?= 4
-VIEWS_SCAN_REPORT ?= $(METAL_REPORTS)/scan_chains.rpt
+VIEWS_SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.rpt
 VIEWS_SETTINGS     = NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
                      VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
                      VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
                      VIEWS_MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc
-VIEWS_SCRIPT       = $(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
+VIEWS_SCRIPT       = $(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
 
 # Each corner's model is written in a session of its own. With several
-# corners loaded, the fast model takes the slow clock-to-output. The abstract
-# is the base database's. The ECOs change no pin or placement, and the final
-# layout's own abstract must differ only by blockages on the RVT implant
-# layers, which no router reads, so the LEF is shown unchanged.
-views: metal
+# corners loaded, the fast model takes the slow clock-to-output. The
+# abstract's hash is printed, so that a run record can hold it against the
+# LEF of release 1.4 (3ef9bf2408855e89), whose outline and pins the grade keeps.
+views: eco
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract \
-	  VIEWS_ODB=$(abspath $(BASE_DIR))/$(TOP).odb
-	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_eco_abstract VIEWS_STEP=abstract VIEWS_DIR=$(abspath $(VIEWS_WORK))
-	awk '/^ *LAYER RVT[NP] ;/ { skip = 1; next } skip && /^ *RECT/ { next } { skip = 0; print }' \
-	  $(VIEWS_WORK)/$(TOP).lef | cmp - $(VIEWS_DIR)/$(TOP).lef
+	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract
+	@echo "views: abstract sha256 $$(sha256sum < $(VIEWS_DIR)/$(TOP).lef | cut -c1-16)"
 	for mode in func shift; do \
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$mode VIEWS_STEP=constraints VIEWS_MODE=$$mode \
 	    VIEWS_SDC=$(abspath constraints)/$$mode.sdc || exit 1; \
@@ -232,7 +232,7 @@ views: metal
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner VIEWS_STEP=model VIEWS_CORNER=$$corner \
 	    VIEWS_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)' || exit 1; \
 	done
-	$(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
+	$(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
 	  VIEWS_SCAN_DEF=$(abspath $(VIEWS_DIR))/$(TOP)_scan.def VIEWS_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 	for view in odb def gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
 	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(VIEWS_DIR)/memory_list.mk
@@ -241,7 +241,7 @@ views: metal
 
 # Every part runs, so that one report lists all failing views.
 VIEWS_CHECK_PARTS  = abstract netlist func shift scan
-VIEWS_CHECK        = $(VIEWER) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
+VIEWS_CHECK        = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
                      CHECK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_WORK=$(abspath $(VIEWS_WORK))/check \
                      CHECK_MEMORY_LIST=$(abspath $(MEMORY_LIST)) CHECK_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 
@@ -261,7 +261,7 @@ PORT_ARCS          = PORT_ARCS_VIEWS=$(abspath $(VIEWS_DIR)) PORT_ARCS_WORK=$(ab
 
 port-arcs:
 	for step in model layout; do \
-	  $(VIEWER) $(FINAL_VT) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
+	  $(VIEWER) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
 	    RUN_LOG_NAME_STEM=port_arcs_$$step PORT_ARCS_STEP=$$step || exit 1; \
 	done
 	DESIGN_NAME=$(TOP) PORT_ARCS_STEP=table $(PORT_ARCS) PORT_ARCS_DOC=$(PORT_ARCS_DOC) \

@@ -1,5 +1,5 @@
 # ==============================================================================
-# leakage.mk -- slow-corner leakage of the ECO against the base
+# leakage.mk -- slow-corner leakage of the final layout
 # ==============================================================================
 
 .PHONY: leakage-ss check-leakage-selftest
@@ -10,14 +10,14 @@ LEAKAGE_KEY     = leakage_ss_100c
 LEAKAGE_FALL    = 40
 
 # ------------------------------------------------------------------------------
-# Leakage ECO against the routed base
+# Final layout, report only
 # ------------------------------------------------------------------------------
 
+# The 1.25 GHz grade has no leakage goal beyond the SLVT share. The figures
+# go into the run records beside release 1.4's.
 leakage-ss:
 	mkdir -p $(BUILD)
-	$(LEAKAGE_SS) --base $(BASE_DIR)/$(TOP).def --eco $(FINAL_DIR)/$(TOP).def \
-	  --min-fall $(LEAKAGE_FALL) --pending $(PENDING) --key $(LEAKAGE_KEY) \
-	  --report $(BUILD)/leakage_ss.rpt
+	$(LEAKAGE_SS) --def $(FINAL_DIR)/$(TOP).def --report $(BUILD)/leakage_ss.rpt
 
 # ------------------------------------------------------------------------------
 # Planted cases

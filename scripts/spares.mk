@@ -9,9 +9,8 @@ SPARE_DEF      ?= $(FINAL_DIR)/$(TOP).def
 SPARE_PLAN     ?= $(FLOW_RESULTS)/spare_plan.csv
 SPARE_REGIONS  ?= $(FLOW_RESULTS)/spare_regions.csv
 SPARE_LIST     ?= $(BUILD)/spare_list.csv
-SPARE_USED     ?= $(METAL_REPORTS)/spares_used.txt
 SPARE_LEFS     ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MEMORY_LEFS)
+                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
 
 # ------------------------------------------------------------------------------
 # Spare clusters against their plan
@@ -21,7 +20,7 @@ check-spares:
 	mkdir -p $(BUILD)
 	$(CHECK_SPARES) --def $(SPARE_DEF) --plan $(SPARE_PLAN) --regions $(SPARE_REGIONS) \
 	  $(addprefix --lef ,$(SPARE_LEFS)) --report $(BUILD)/check_spares.rpt \
-	  --list $(SPARE_LIST) --used $(SPARE_USED)
+	  --list $(SPARE_LIST)
 
 # ------------------------------------------------------------------------------
 # Planted cases

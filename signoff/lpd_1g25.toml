@@ -1,16 +1,29 @@
 # ==============================================================================
-# lpd.common.toml -- the parts of the lpd sign-off that base and ECO share
+# lpd_1g25.toml -- sign-off configuration of lpd, 1.25 GHz grade
 # ==============================================================================
 #
-# Included by lpd.toml (the routed base database), lpd_eco.toml (the
-# leakage ECO on it, release 1.3) and lpd_metal.toml (the metal-only ECO on
-# that, the level's sign-off from release 1.4). Each names its design file.
+# The routed layout closed at 800 ps (release 2.0 on). The same layout is
+# timed at the 1.1 GHz grade's 909 ps with -D period=909 (make signoff-909).
+
+include = ["signoff/lpd.limits.toml", "signoff/lpd.bumps.toml"]
+design  = "design.json"
+
+[vars]
+final  = "build/flow/final"
+synth  = "build/synth"
+period = "800"
+
+[files]
+synth = "$synth/lpd.v"
+def   = "$final/lpd.def"
+gds   = "$final/lpd.gds"
 
 # Modes
 
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { LPD_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
@@ -33,7 +46,8 @@ reason = "the chains are stitched by placement after the first global placement"
 # Power and IR drop
 
 # The feed points stand for the core's bumps, as the integration notes give
-# them, and are generated from the layout.
+# them, and are generated from the layout. Each macro draws 2.27 mW while
+# accessed at 1.25 GHz (2.0 mW at 1.1 GHz, the same energy per access).
 [power]
 mode = "func"
 
@@ -43,3 +57,13 @@ mode = "func"
 what   = "constant_output"
 names  = ["fill_ack_spill_offset[4]", "fill_ack_spill_offset[5]", "fill_ack_spill_offset[10]", "fill_ack_spill_offset[11]", "fill_ack_spill_offset[16]", "fill_ack_spill_offset[17]", "fill_ack_spill_offset[22]", "fill_ack_spill_offset[23]"]
 reason = "a spill-in offset is 0 to 14, so the two upper bits of each 6-bit field are always 0"
+
+# Goals of the grade
+
+[[goal]]
+figure = "period_ns"
+max    = 0.800
+
+[[goal]]
+figure = "power_mw"
+max    = 64.0
