@@ -16,7 +16,10 @@ export SDC_FILE        = $(SYNTH_SDC)
 
 include $(MEMORY_LIST)
 
-export ASAP7_USE_VT    = LVT
+# LVT is the base flavour and gives the flops and clock buffers. Timing
+# repair may swap a cell on a path that misses to SLVT (specification,
+# section 12: at most 25%, planned under 15%).
+export ASAP7_USE_VT    = LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(MEMORY_LEFS)
@@ -100,7 +103,10 @@ export POST_CTS_TCL            = $(FLOW_SOURCE)/post_cts.tcl
 # there instead.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export LPD_SDC_FILE            = $(SYNTH_SDC)
-export SETUP_SLACK_MARGIN      = 10
+# Placement and the tree's repair aim 40 ps above the specification's
+# 30 ps setup margin's floor to cover the routes to come (run R26: a 10 ps
+# aim ended at +18.8 ps after routing).
+export SETUP_SLACK_MARGIN      = 40
 export HOLD_SLACK_MARGIN       = 10
 
 # ------------------------------------------------------------------------------
@@ -124,6 +130,8 @@ export POST_FINAL_REPORT_TCL   = $(FLOW_SOURCE)/final.tcl
 # ECO
 # ------------------------------------------------------------------------------
 
-# Hold repair on extracted wires keeps the 10 ps of the earlier repairs.
+# The closing ECO repairs setup on extracted wires to the specification's
+# 30 ps with a small guard, then hold with the 10 ps of the earlier repairs.
 # Sign-off read the routed fill-port hold 1.2 ps worse than the flow did.
+export ECO_SETUP_MARGIN        = 35
 export ECO_HOLD_MARGIN         = 10

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl -- hold repair on the routed database
+# eco.tcl -- setup and hold repair on the routed database
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move in legalization
