@@ -52,7 +52,7 @@ CLOCK_CHECKS := func-slow func-typical func-fast shift-slow shift-fast
 clock-check: $(addprefix clock-check-,$(CLOCK_CHECKS))
 
 clock-check-%:
-	$(PNR) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+	$(PNR) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
 	  RUN_LOG_NAME_STEM=check_clock_tree_$* \
 	  CHECK_DEF=$(abspath $(FINAL_DIR))/$(TOP).def CHECK_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
@@ -83,9 +83,30 @@ PATHS_DEF  ?= $(FINAL_DIR)/$(TOP).def
 PATHS_SPEF ?= $(FINAL_DIR)/$(TOP).spef
 
 read-paths:
-	$(PNR) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/read_paths.tcl) RUN_LOG_NAME_STEM=read_paths \
+	$(PNR) run RUN_SCRIPT=$(abspath scripts/read_paths.tcl) RUN_LOG_NAME_STEM=read_paths \
 	  PATHS_DEF=$(abspath $(PATHS_DEF)) PATHS_SPEF=$(abspath $(PATHS_SPEF)) \
 	  PATHS_SDC=$(abspath constraints/func.sdc)
+
+# ------------------------------------------------------------------------------
+# Setup paths by class, for the run records
+# ------------------------------------------------------------------------------
+
+.PHONY: path-classes-placed path-classes-routed
+
+PATH_CLASSES = $(PNR) run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
+               PATHS_SDC=$(abspath constraints/func.sdc) PATHS_MARGIN=30
+
+path-classes-placed:
+	$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes_placed PATHS_STAGE=placed \
+	  PATHS_DEF=$(abspath $(FLOW_RESULTS))/3_place.def \
+	  PATHS_REPORT=$(abspath $(FLOW_REPORTS))/path_classes_placed.rpt
+	cat $(FLOW_REPORTS)/path_classes_placed.rpt
+
+path-classes-routed:
+	$(PATH_CLASSES) RUN_LOG_NAME_STEM=path_classes_routed PATHS_STAGE=routed \
+	  PATHS_DEF=$(abspath $(PATHS_DEF)) PATHS_SPEF=$(abspath $(PATHS_SPEF)) \
+	  PATHS_REPORT=$(abspath $(FLOW_REPORTS))/path_classes_routed.rpt
+	cat $(FLOW_REPORTS)/path_classes_routed.rpt
 
 # ------------------------------------------------------------------------------
 # Power by purpose, for the run records
@@ -93,7 +114,7 @@ read-paths:
 
 .PHONY: power-by-purpose
 
-POWER_TABLE ?= $(BUILD)/signoff/$(TOP)_eco/power/instances.tsv
+POWER_TABLE ?= $(BUILD)/signoff/$(TOP)_1g25/power/instances.tsv
 
 power-by-purpose:
 	python3 scripts/power_by_purpose.py $(POWER_TABLE)
