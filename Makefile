@@ -24,6 +24,7 @@ include scripts/checks.mk
 include scripts/picture.mk
 include scripts/leakage.mk
 include scripts/spares.mk
+include scripts/decode_fix.mk
 include tests/bench/entry_fill.mk
 
 # ------------------------------------------------------------------------------

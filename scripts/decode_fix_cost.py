@@ -3,13 +3,15 @@
 # decode_fix_cost.py -- spare cost of the 0F 0E decode fix
 # ==============================================================================
 #
-# Reads the routed netlist and DEF, the cell LEF, the slow Liberty, the spare
-# plan and regions. The nets pass finds and proves a join for every start
-# byte, fits the joins to the clusters and writes the join points (--nets)
-# for scripts/decode_fix_paths.tcl and its own state (--state). The report
-# pass (--slack) reads that script's slack table with the state and writes
-# the report (--report). An unreadable input, an unparsed line, an unproved
-# join or a solver without an answer exits non-zero.
+# Reads the netlist and DEF of a placed or routed layout, the cell LEF, the
+# slow Liberty, the spare plan and regions. The nets pass finds and proves a
+# join for every start byte and writes the join points (--nets) for
+# scripts/decode_fix_paths.tcl and its own state (--state). The report pass
+# (--slack) reads that script's slack table with the state, fits the joins to
+# the clusters with at least --min-slack ps of setup slack after the fix and
+# writes the report (--report). An unreadable input, an unparsed line, an
+# unproved join, an unfitted start byte or a solver without an answer exits
+# non-zero.
 
 import argparse
 import csv
@@ -835,10 +837,10 @@ def prove(simulator, start, fix, solver, timeout, workfile):
     # body bit and every other case must be unchanged. Returns True, False or
     # None when the solver gives no answer.
     netlist, cells = simulator.netlist, simulator.cells
-    registers = body_registers(start)
-    d_nets = [netlist.instances[name][1]["D"] for name in registers]
+    registers = kept_registers(netlist, start)
+    d_nets = {bit: netlist.instances[name][1]["D"] for bit, name in registers.items()}
     first, second = byte_nets(netlist, start), byte_nets(netlist, start + 1)
-    roots = d_nets + [fix["net"]] + [cube["net"] for cube in fix["cubes"]] + first + second
+    roots = list(d_nets.values()) + [fix["net"]] + [cube["net"] for cube in fix["cubes"]] + first + second
     if fix["complement"]:
         roots.append(fix["complement"])
     order, starts = simulator.cone(roots)
@@ -896,7 +898,8 @@ def prove(simulator, start, fix, solver, timeout, workfile):
 
     select = f"(and {stored(first, ESCAPE)} {stored(second, FEMMS_MAP_0F)})"
     wrong = []
-    for bit, (register, net) in enumerate(zip(registers, d_nets)):
+    for bit, register in registers.items():
+        net = d_nets[bit]
         after = patched(register, "D", net)
         before = symbol("o", net)
         if bit in LENGTH_BITS:
@@ -940,6 +943,13 @@ def body_bits(stimulus, start, femms_fixed):
 def body_registers(start):
     group, base = start // 16, (start % 16) * BODY_BITS
     return [f"u_decode.g_f2[{group}].body_q[{base + bit}]$_DFF_P_" for bit in range(BODY_BITS)]
+
+
+def kept_registers(netlist, start):
+    # Synthesis drops a body register that can only hold zero, as the REX.W
+    # bit of start byte 0, which has no byte before it. The fix search then
+    # requires the table model to read zero there.
+    return {bit: name for bit, name in enumerate(body_registers(start)) if name in netlist.instances}
 
 
 def byte_nets(netlist, position):
@@ -1105,15 +1115,16 @@ def find_fix(simulator, start, fail, solver, timeout, workfile, exact):
     stimulus = simulator.stimulus
     mask = stimulus.mask
     registers = body_registers(start)
-    for name in registers:
-        if name not in netlist.instances:
-            raise ReadError(f"netlist: no register {name}")
-    d_nets = [netlist.instances[name][1]["D"] for name in registers]
-
-    # Model against the netlist, then the bits that the fix changes
     original = body_bits(stimulus, start, False)
     fixed = body_bits(stimulus, start, True)
-    for bit, net in enumerate(d_nets):
+    kept = kept_registers(netlist, start)
+    for bit, name in enumerate(registers):
+        if name not in kept.values() and (original[bit] != 0 or fixed[bit] != 0):
+            raise ReadError(f"netlist: no register {name}")
+    d_nets = [netlist.instances[name][1]["D"] for name in kept.values()]
+
+    # Model against the netlist, then the bits that the fix changes
+    for bit, net in zip(kept, d_nets):
         if simulator.value(net) != original[bit]:
             fail(f"start byte {start}: body bit {bit} of the netlist differs from the table model")
             return None
@@ -1123,7 +1134,7 @@ def find_fix(simulator, start, fail, solver, timeout, workfile, exact):
 
     second = stimulus.word(line[start + 1] == FEMMS_MAP_0F for line in stimulus.lines)
     order, _ = simulator.cone(d_nets)
-    own = set(registers)
+    own = set(kept.values())
 
     # Cut points: a net and those of its loads whose cone ends in this body only
     cuts = []
@@ -1304,8 +1315,8 @@ def inventory(simulator, start):
     stimulus = simulator.stimulus
     decoded = [body_decode(start, line, mode == 2, False)[1]
                for line, mode in zip(stimulus.lines, stimulus.modes)]
-    registers = body_registers(start)
-    roots = [simulator.netlist.instances[name][1]["D"] for name in registers]
+    registers = kept_registers(simulator.netlist, start)
+    roots = [simulator.netlist.instances[name][1]["D"] for name in registers.values()]
     order, _ = simulator.cone(roots)
     nets = list(order)
     for position in (start, start + 1):
@@ -1358,16 +1369,17 @@ def in_reach(point, regions, clusters):
     return region, sorted((gap, name) for gap, name in reach if gap <= region["limit"])
 
 
-def assign(fixes, clusters, solver, timeout, workfile, timed):
+def assign(fixes, clusters, solver, timeout, workfile, min_slack):
     # One way per start byte and a cluster in its reach for every gate, no
     # cluster giving more of a kind than it holds. The integer program serves
-    # as many start bytes as it can, then uses as few cells as it can.
+    # as many start bytes as it can, then uses as few cells as it can. With
+    # min_slack None the ways are fitted by count alone.
     objective, rows, bounds, integers, binaries = [], [], [], [], []
     used = {}
     names = {}
     for fix in fixes:
-        options = fit_options(fix, timed)
-        fix["fit_ways" if timed else "count_ways"] = len(options)
+        options = fit_options(fix, min_slack)
+        fix["count_ways" if min_slack is None else "fit_ways"] = len(options)
         if not options:
             continue
         served = f"s_{fix['start']}"
@@ -1594,10 +1606,10 @@ def timed_options(fix, table):
     return options
 
 
-def fit_options(fix, timed):
+def fit_options(fix, min_slack):
     # Ways within two cells of the cheapest, the best-timed one for each mix
     # and join
-    pool = [option for option in fix["options"] if not timed or option["after_ps"] >= 0]
+    pool = [option for option in fix["options"] if min_slack is None or option["after_ps"] >= min_slack]
     if not pool:
         return []
     least = min(sum(option["kinds"].values()) for option in pool)
@@ -1632,6 +1644,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=120)
     parser.add_argument("--fit-solver", default="scip", help="integer program solver")
     parser.add_argument("--fit-timeout", type=int, default=300)
+    parser.add_argument("--min-slack", type=float, default=0.0,
+                        help="least setup slack after the fix, in ps")
     args = parser.parse_args()
 
     problems = []
@@ -1645,6 +1659,8 @@ def main():
         if not match:
             raise ReadError(f"--starts '{args.starts}' is not FIRST-LAST")
         starts = list(range(int(match.group(1)), int(match.group(2)) + 1))
+        if not math.isfinite(args.min_slack):
+            raise ReadError(f"--min-slack {args.min_slack} is not a number")
         detail = [int(item) for item in args.detail.split(",")]
         if not starts or any(start not in starts for start in detail) or starts[-1] >= LINE_BYTES - 1:
             raise ReadError("start bytes out of range")
@@ -1695,9 +1711,9 @@ def main():
             fix["body_slack_ps"] = body["slack_ps"]
         # By count alone, then with setup met
         counted, count_fit = assign(fixes, clusters, args.fit_solver, args.fit_timeout,
-                                    args.nets + ".count.lp", False)
+                                    args.nets + ".count.lp", None)
         chosen, fit = assign(fixes, clusters, args.fit_solver, args.fit_timeout,
-                             args.nets + ".fit.lp", True)
+                             args.nets + ".fit.lp", args.min_slack)
     except ReadError as error:
         fail(str(error))
         return 2
@@ -1713,7 +1729,8 @@ def main():
         fix["best_after_ps"] = max((option["after_ps"] for option in fix["options"]), default=-math.inf)
         pick = chosen.get(fix["start"])
         if pick is None:
-            fail(f"start byte {fix['start']}: no way meets setup and fits the clusters in reach")
+            fail(f"start byte {fix['start']}: no way keeps {args.min_slack:g} ps of setup slack "
+                 f"and fits the clusters in reach")
             fix["placement"] = None
             continue
         option, placement = pick
@@ -1742,7 +1759,8 @@ def write_report(args, fixes, detail, clusters, flows, slack, problems, fit):
     lines.append(f"decode fix 0F 0E without ModRM, from {args.netlist}")
     lines.append("term: " + ("exactly 'second byte is 0E'" if args.term == "exact"
                              else "any product of the second byte that the solver proves"))
-    lines.append(f"timing: {args.slack}, {GATE_COST_PS:.0f} ps for each added gate in series")
+    lines.append(f"timing: {args.slack}, {GATE_COST_PS:.0f} ps for each added gate in series, "
+                 f"at least {args.min_slack:g} ps of setup slack after the fix")
     lines.append("")
     lines.append("start  join net      op       term (second byte)                         fitted kinds"
                  "                  clusters        slack_ps  after_ps  best_ps  bits_ps")
@@ -1824,7 +1842,7 @@ def write_report(args, fixes, detail, clusters, flows, slack, problems, fit):
                      f"{min(fix['timing']['slack_ps'] for fix in placed):.1f} ps, most "
                      f"{max(fix['timing']['slack_ps'] for fix in placed):.1f} ps; after the fitted fix: least "
                      f"{min(fix['after_ps'] for fix in placed):.1f} ps")
-    short = [fix["start"] for fix in fixes if fix["best_after_ps"] < 0]
+    short = [fix["start"] for fix in fixes if fix["best_after_ps"] < args.min_slack]
     lines.append(f"start bytes with no way that meets setup: {len(short)}"
                  + (f" ({', '.join(str(start) for start in short)})" if short else ""))
     if problems:

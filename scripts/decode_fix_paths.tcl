@@ -2,13 +2,18 @@
 # decode_fix_paths.tcl -- slow-corner slack at decode fix joins
 # ==============================================================================
 
-# Reads the layout, its extracted parasitics and the func constraints at the
-# slow corner, and the rows that scripts/decode_fix_cost.py wrote (FIX_NETS).
+# Reads the layout, its parasitics and the func constraints at the slow
+# corner, and the rows that scripts/decode_fix_cost.py wrote (FIX_NETS).
 # Writes FIX_SLACK with, for each join, the worst setup slack through the cut
 # load pins, their latest arrival and the worst path's end points, for each
 # term input the latest arrival at its driver, and for each start byte the
 # worst slack at its length bits. Times are in ps. It stops with exit 1 on a
 # missing input, an unparsed row or a net, pin or path that is not found.
+#
+# PATHS_PARASITICS is spef (the default, extracted parasitics from
+# PATHS_SPEF) or placement (wires estimated from the placement, with ideal
+# clocks). PATHS_STEP netlist writes the layout's netlist (PATHS_NETLIST) for
+# the nets pass of the cost script instead.
 
 proc stop { message } {
   puts "FAIL  $message"
@@ -21,17 +26,97 @@ proc setting { name } {
   return $::env($name)
 }
 
+set step slack
+if { [info exists ::env(PATHS_STEP)] && $::env(PATHS_STEP) ne "" } {
+  set step $::env(PATHS_STEP)
+}
+set parasitics spef
+if { [info exists ::env(PATHS_PARASITICS)] && $::env(PATHS_PARASITICS) ne "" } {
+  set parasitics $::env(PATHS_PARASITICS)
+}
+if { $step ni {netlist slack} } {
+  stop "PATHS_STEP '$step' is neither netlist nor slack"
+}
+if { $parasitics ni {spef placement} } {
+  stop "PATHS_PARASITICS '$parasitics' is neither spef nor placement"
+}
+
 set def       [setting PATHS_DEF]
-set spef      [setting PATHS_SPEF]
-set sdc       [setting PATHS_SDC]
 set libraries [setting SLOW_LIB_FILES]
 set lefs      [concat [setting TECH_LEF] [setting SC_LEF] [setting ADDITIONAL_LEFS]]
-set fix_nets  [setting FIX_NETS]
-set fix_slack [setting FIX_SLACK]
-foreach file [concat $lefs $libraries $def $spef $sdc $fix_nets] {
+set inputs    [concat $lefs $libraries $def]
+if { $step eq "netlist" } {
+  set netlist [setting PATHS_NETLIST]
+} else {
+  set sdc       [setting PATHS_SDC]
+  set fix_nets  [setting FIX_NETS]
+  set fix_slack [setting FIX_SLACK]
+  lappend inputs $sdc $fix_nets
+  # A placed layout has no SPEF. Extracted parasitics are never replaced by
+  # estimates unless the caller asks for them.
+  if { $parasitics eq "spef" } {
+    set spef [setting PATHS_SPEF]
+    lappend inputs $spef
+  } elseif { [info exists ::env(PATHS_SPEF)] && $::env(PATHS_SPEF) ne "" } {
+    stop "PATHS_SPEF is set, but PATHS_PARASITICS is placement"
+  } else {
+    set wire_rc [setting LAYER_PARASITICS_FILE]
+    lappend inputs $wire_rc
+  }
+}
+foreach file $inputs {
   if { ![file readable $file] } {
     stop "cannot read $file"
   }
+}
+
+# ------------------------------------------------------------------------------
+# Netlist of the layout
+# ------------------------------------------------------------------------------
+
+if { $step eq "netlist" } {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach library $libraries {
+    read_liberty $library
+  }
+  read_def $def
+  # Tap, fill and other cells without signal pins are left out, as in the
+  # flow's final netlist. A logic cell without a Liberty view stops the step.
+  set physical {}
+  set unknown {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      if { [get_lib_cells -quiet $name] ne "" } {
+        continue
+      }
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if { [$mterm getSigType] ni {POWER GROUND} } {
+          incr signals
+        }
+      }
+      if { $signals == 0 } {
+        lappend physical $name
+      } else {
+        dict set unknown $name 1
+      }
+    }
+  }
+  foreach instance [[ord::get_db_block] getInsts] {
+    set master [[$instance getMaster] getName]
+    if { [dict exists $unknown $master] } {
+      stop "[$instance getName] is a $master, which no Liberty file holds"
+    }
+  }
+  write_verilog -remove_cells $physical $netlist
+  if { ![file exists $netlist] || [file size $netlist] == 0 } {
+    stop "no netlist written to $netlist"
+  }
+  puts "wrote $netlist, [llength $physical] masters without a Liberty view left out"
+  exit 0
 }
 
 # ------------------------------------------------------------------------------
@@ -71,10 +156,19 @@ foreach library $libraries {
   read_liberty $library
 }
 read_def $def
-read_spef $spef
-# The layout has its tree, so the constraints propagate the clock.
-set ::clock_tree_built 1
+if { $parasitics eq "spef" } {
+  read_spef $spef
+  # The layout has its tree, so the constraints propagate the clock.
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
+
+# Placed layout: no tree yet, so the clock stays ideal, as in the place stage
+if { $parasitics eq "placement" } {
+  source $wire_rc
+  estimate_parasitics -placement
+}
+puts "parasitics: $parasitics"
 
 proc driver_of { net_name } {
   set net [get_nets -quiet $net_name]
