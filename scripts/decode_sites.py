@@ -90,10 +90,10 @@ def main():
             continue
         x = sum(p[0] for p in points) / len(points) / units
         y = sum(p[1] for p in points) / len(points) / units
-        if x < array_x:
-            part = "west part"
-        elif y < array_y:
+        if y < array_y:
             part = "strip"
+        elif x < array_x:
+            part = "west part"
         else:
             part = "array"
         print(f"{byte:>4} {len(points):>9} {x:>7.1f} {y:>7.1f}  {part}")
