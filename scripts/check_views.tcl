@@ -7,8 +7,8 @@ set die_width   149.472
 set die_height  222.480
 set signal_pins 712
 
-# Clock and scan_enable value of each mode (ps)
-set mode_clock  {func {core_clk 909 0} shift {scan_clk 10000 1}}
+# Clock and scan_enable value of each mode (ps), 1.25 GHz grade
+set mode_clock  {func {core_clk 800 0} shift {scan_clk 10000 1}}
 set corners     {slow typical fast}
 
 set failures 0
