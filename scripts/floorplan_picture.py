@@ -486,7 +486,7 @@ def main():
     args = parser.parse_args()
     lefs = args.lef or [os.path.join(lef_dir, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-        "fakeram_256x64.lef")]
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")]
 
     sizes = read_lef_sizes(lefs)
     layout = read_def(args.def_path)
