@@ -84,6 +84,9 @@ $(SYNTH_DIR)/$(TOP).sdc: $(wildcard constraints/*.sdc)
 EQUIV_DIR     := $(BUILD)/equiv
 EQUIV_THREADS := 4
 EQUIV_BUDGET  := 3600
+# stages: the inner stages of the last synthesis guide the proof; map: the
+# synthesis register map alone, for routed and ECO netlists
+EQUIV_HINT         ?= stages
 # RTL registers that spare flops hold in a metal-only ECO's netlist
 EQUIV_REGISTER_MAP ?=
 
@@ -99,7 +102,7 @@ equiv:
 	@test -n "$(RTL_FILES)" || { echo "equiv: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@test -n "$(MEMORY_LIBS_SLOW)" || { echo "equiv: no macro views, run make memory-list"; exit 1; }
 	NETLIST=$(NETLIST) EQUIV_DIR=$(EQUIV_DIR) TOP=$(TOP) STAGES=$(SYNTH_DIR)/stages \
-	EQUIV_REGISTER_MAP=$(EQUIV_REGISTER_MAP) \
+	EQUIV_HINT=$(EQUIV_HINT) EQUIV_REGISTER_MAP=$(EQUIV_REGISTER_MAP) \
 	SYNTH_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	nice tclsh tools/eqcheck/equiv.tcl

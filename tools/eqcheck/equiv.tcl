@@ -99,18 +99,26 @@ write_file $folder/in/net.v $copy
 # Job
 # ------------------------------------------------------------------------------
 
-# A metal-only ECO's netlist is the older layout's netlist with spare cells
-# wired in, so the stages of the RTL's own synthesis do not lead to it. Its
-# hint is then the synthesis register map alone, with each register that a
-# spare flop now holds moved to that flop (EQUIV_REGISTER_MAP: lines of RTL
-# register and instance). eqcheck believes nothing in a hint.
+# A routed netlist at 800 ps has its cones rebuilt and its cells swapped by
+# repair, and a metal-only ECO's netlist is an older layout's with spare
+# cells wired in, so the inner stages of the RTL's synthesis lead eqcheck
+# astray: on the 1.25 GHz grade's routed netlist it gave no answer in 13
+# minutes with them (run R29) and proved it in half a minute with the
+# register map alone. EQUIV_HINT=map gives the synthesis register map alone
+# as the hint, with each register that a spare flop now holds moved to that
+# flop (EQUIV_REGISTER_MAP: lines of RTL register and instance, optional).
+# eqcheck believes nothing in a hint.
 set hints {}
 set register_map [expr {[info exists env(EQUIV_REGISTER_MAP)] ? $env(EQUIV_REGISTER_MAP) : ""}]
-if {$register_map ne ""} {
-    if {![file isfile $register_map]} { fail "no register map $register_map" }
+set hint_kind [expr {[info exists env(EQUIV_HINT)] && $env(EQUIV_HINT) ne "" ? $env(EQUIV_HINT) : "stages"}]
+if {$hint_kind ni {stages map}} { fail "EQUIV_HINT is $hint_kind, not stages or map" }
+if {$register_map ne "" && $hint_kind ne "map"} { fail "EQUIV_REGISTER_MAP needs EQUIV_HINT=map" }
+if {$hint_kind eq "map"} {
+    if {$register_map ne "" && ![file isfile $register_map]} { fail "no register map $register_map" }
     if {![file isfile $env(STAGES)/ladder.txt]} { fail "no synthesis register map in $env(STAGES)" }
     set moved {}
-    foreach line [split [read_file $register_map] "\n"] {
+    set lines [expr {$register_map eq "" ? {} : [split [read_file $register_map] "\n"]}]
+    foreach line $lines {
         if {[regexp {^\s*(#|$)} $line]} { continue }
         if {![regexp {^(\S+)\s+(\S+)\s*$} $line -> register instance]} {
             fail "unparsed line in $register_map: $line"
@@ -133,7 +141,8 @@ if {$register_map ne ""} {
         if {$register ni $found} { fail "register $register of $register_map is not in the synthesis register map" }
     }
     file mkdir $folder/in/stages
-    write_file $folder/in/stages/ladder.txt "# register map of [file tail $netlist], from the synthesis map and [file tail $register_map]\n[join $ladder \n]\n"
+    set source [expr {$register_map eq "" ? "the synthesis map" : "the synthesis map and [file tail $register_map]"}]
+    write_file $folder/in/stages/ladder.txt "# register map of [file tail $netlist], from $source\n[join $ladder \n]\n"
     set hints 'in/stages'
     puts "equiv: register map hint, [llength $ladder] registers, [dict size $moved] on spare flops"
 } elseif {[file isdirectory $env(STAGES)]} {
