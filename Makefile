@@ -39,7 +39,9 @@ PENDING        = signoff/pending
 FLOW_SUMMARIES = $(FLOW_REPORTS)/5_1_grt_summary.rpt $(FLOW_REPORTS)/5_route_summary.rpt \
                  $(ECO_REPORTS)/6_final_summary.rpt
 
-FINAL_EQUIV    = $(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v
+# The routed netlist's cones are rebuilt by repair, so its proof takes the
+# synthesis register map alone as a hint (tools/README.rst, section 4).
+FINAL_EQUIV    = $(MAKE) equiv NETLIST=$(FINAL_DIR)/$(TOP).v EQUIV_HINT=map
 
 ci: ci-function ci-sources ci-layout
 
