@@ -24,7 +24,7 @@ register. The ports are listed below.
 ===========================  ====  =====  ====  =========================================================
 Port                         Dir   Width  Edge  Function
 ===========================  ====  =====  ====  =========================================================
-``clk``                      in    1      N     clock, ``core_clk`` (909 ps) or ``scan_clk`` (10 ns)
+``clk``                      in    1      N     clock, ``core_clk`` (800 ps) or ``scan_clk`` (10 ns)
 ``rst_n``                    in    1      N     synchronous reset, active low
 ``fill_valid``               in    1      W     beat valid
 ``fill_ready``               out   1      W     beat accepted when both are high

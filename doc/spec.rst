@@ -11,9 +11,10 @@ slots. The fetch unit on the east side sends a slot and a branch-target offset
 in any cycle, and the engine answers four cycles later with the start vector
 from the target and a hit bit. There is one engine per core.
 
-The block is one flat level, ``lpd``, of about 61,000 standard cells and
-sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.1 GHz at the slow
-corner. What is seen at the ports, cycle by cycle, is given in the
+The block is one flat level, ``lpd``, of about 62,000 standard cells and
+sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.25 GHz at the slow
+corner from release 2.0 on (section 1); release 1.4 and the releases before
+it were closed at 1.1 GHz. What is seen at the ports, cycle by cycle, is given in the
 *Phyllite-LPD interface specification*. This datasheet gives the
 implementation: stages, sizes, floorplan, clocking and budgets.
 
@@ -39,7 +40,7 @@ Item                        Name              Value
 ==========================  ================  ==========================================
 Level and top module        ``lpd``           one flat level
 Clock port                  ``clk``           north edge
-Functional clock            ``core_clk``      909 ps, mode ``func``
+Functional clock            ``core_clk``      800 ps, mode ``func`` (1.25 GHz grade)
 Scan shift clock            ``scan_clk``      10 ns on ``clk``, mode ``shift``
 Reset                       ``rst_n``         active low, synchronous, north edge
 Port prefixes               four              ``fill_``, ``lookup_``, ``response_``, ``scan_``
@@ -49,6 +50,47 @@ The targets are set at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
 variation, and hold is also checked at the fast corner. The uncertainty is
 27 ps for setup and 8 ps for hold. There are no asynchronous domains. Mode
 ``func`` holds ``scan_enable`` at 0 and mode ``shift`` holds it at 1.
+
+1.1 Speed grades
+----------------
+
+The specification's limit on the core clock is a period of at most 909 ps
+(1.1 GHz). The processor's top bin runs the core clock at 1.25 GHz, so from
+release 2.0 the block is closed at 800 ps, with the function and ports of
+release 1.4 cycle for cycle, on release 1.4's outline, pins and macros. The
+1.25 GHz grade meets every limit of the specification as written and adds
+the targets below, which its sign-off configuration holds as goals or which
+the project's own checks measure.
+
+==========================  ===================  ===============================================
+Target                      1.25 GHz grade       Derivation
+==========================  ===================  ===============================================
+Period, SS with 5% OCV      at most 800 ps       the top bin's 1.25 GHz
+Uncertainty                 27 ps setup, 8 hold  as the specification, independent of the period
+Port delays outside         as the limits, ps    fill 365 in and out, lookup 455 in, response
+                                                 410 out, reset and scan 455 in and out
+Block's share of a port     800 - delay - 27     408 ps fill, 318 ps lookup request, 363 ps
+                                                 response, 318 ps reset and scan in mode func
+Setup slack at SS           at least +30 ps      kept for flat timing at integration and for
+                                                 later ECOs (section 12), ports included
+Hold slack at FF, TT, SS    at least +10 ps      as the releases keep
+Clock insertion and skew    380 ps and 60 ps     the specification's, with no skew allowance on
+                                                 either side of a port
+SLVT share                  at most 25%          the specification's; the plan stays under 15%
+Static IR drop per rail     at most 3%           each macro at 2.27 mW while accessed and 0.1
+                                                 mW idle: 2.0 mW at 1.1 GHz is 1.82 pJ an
+                                                 access, the same at 1.25 GHz
+Power, workload, typical    at most 64.0 mW      51.2 pJ a cycle at 800 ps, 3% above the
+                                                 all-LVT base with spares (54.51 mW at 909 ps
+                                                 is 49.6 pJ a cycle, run R20)
+Lookup latency and rates    4 cycles, 1,000      the interface specification; 32 offsets as
+                            and 1,000 a kcycle   before in simulation
+Spare provision             section 13           72 clusters and 1,152 spares, all free
+==========================  ===================  ===============================================
+
+The grade has no leakage goal beyond the SLVT share; the 1.29 mW goal of the
+1.1 GHz leakage ECO stays with release 1.4's configuration. The same layout
+is also timed at 909 ps, so that it can serve the 1.1 GHz grade.
 
 2. Memories
 ===========
@@ -107,7 +149,8 @@ stage: with policy set, it marks offset 0 as entry 0 of a line with no valid
 entry, or, with entry fill set, as the lowest-numbered invalid entry of a line
 that has one. The taken entry's offset field is cleared and its valid bit set,
 so that every later stage sees an ordinary entry. Entry fill was added in
-release 1.4 as a metal-only change on the release 1.3 layout (section 13).
+release 1.4 as a metal-only change on the release 1.3 layout (section 13);
+from release 2.0 the layout is synthesized from the RTL that holds it.
 
 4. Length decoder
 =================
@@ -223,7 +266,7 @@ Each pipeline stage within each 16-byte segment, each queue entry, the
 configuration registers and each macro have a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
 height of the core. Every functional flop is a scan flop on one of sixteen
-chains of equal length (one chain is one flop longer from release 1.4 on), stitched by placement after the first global
+chains of equal length (13 of 690 flops and 3 of 689), stitched by placement after the first global
 placement, and the spare flops of section 13 are scan flops held off the
 chains until a metal-only change takes one into use and passes a chain
 through it. Each chain takes the flops of a region of the core, and within it the flops behind
@@ -255,7 +298,12 @@ global routing ended with one to three gcell edges over capacity, so each
 channel was widened by 20 sites (run R12). The array is then 95.2 um wide and
 174.5 um tall. The decode array fills the west part in byte order from north
 to south, next to the line's pins, with each 16-byte segment's chain logic
-beside its decoders. The strip south of the array holds the write queue, the
+beside its decoders. The last 16-byte group (start bytes 48 to 63) reaches
+below the west part into the west end of the strip: its F2 and F3 registers
+lie at y = 24 to 41 um, under the array's south edge at 45.8 um (runs R20,
+R26, R27). It times no worse than the other groups, at +59.0 ps into F2 and
++72.4 ps into F3 against +56.1 and +62.7 ps for the worst other group (run
+R27), so the placement is kept and the text says where it lies. The strip south of the array holds the write queue, the
 lookup stages L0, L1 and L4 and the pick logic, with the east-edge pins beside
 them. In the layout the placer spreads the queue's entries over the strip,
 the channels and the west part, drawn by the write data's pins along the
@@ -332,54 +380,63 @@ in x and y, with VSS offset from VDD by half a pitch in both, and each has a
 fed at points 2 um apart along the part that the pad covers, and a pad at
 the die's edge counts for the part that lies over the die. The points are
 generated from the layout by a script, which CI runs again against the
-committed file. Each macro carries at least 0.1 mW plus 1.9 mW times its
-share of accessed cycles in the workload. The Liberty power of each macro is
+committed file. Each macro carries at least 0.1 mW plus 2.17 mW times its
+share of accessed cycles in the workload at 800 ps (1.9 mW at 909 ps, the
+same energy per access). The Liberty power of each macro is
 read from the power report and any shortfall is added in the sign-off
 configuration.
 
 12. Budgets
 ===========
 
-The main budgets are derived below and are checked again at each stage of the
-flow.
+The main budgets are derived below for the 1.25 GHz grade and are checked
+again at each stage of the flow. Release 1.4's figures at 909 ps are in its
+own copy of this datasheet (commit 6861dc0).
 
 ============================  ===========================================================  =============================================================
 Budget                        Target                                                       Plan
 ============================  ===========================================================  =============================================================
-Register to register          909 ps less uncertainty, flop delay, setup, derate and skew  about 700 ps of logic within a region, 650 ps across the core
-Fill inputs                   365 ps input delay                                           517 ps to the pin registers
-Lookup inputs                 455 ps input delay                                           427 ps to the pin registers
-Response outputs              410 ps output delay                                          472 ps from the pin registers
-Fill ready and acknowledge    365 ps output delay                                          517 ps from the pin registers
+Register to register          800 ps less uncertainty, flop delay, setup, derate and skew  about 600 ps of logic within a region, 560 ps across the core
+Fill inputs                   365 ps input delay                                           408 ps to the pin registers
+Lookup inputs                 455 ps input delay                                           318 ps to the pin registers
+Response outputs              410 ps output delay                                          363 ps from the pin registers
+Fill ready and acknowledge    365 ps output delay                                          408 ps from the pin registers
+Reset and scan                455 ps input and output delay                                318 ps to and from the pin registers
+Setup slack at SS             at least +30 ps on every endpoint                            +30 ps kept by every repair, +35 ps by the closing ECO
+Hold slack                    at least +10 ps at FF, TT and SS                             10 ps kept by every repair
 Lookup latency                at most 5 cycles                                             4 cycles
 Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
 Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
-SLVT share of standard cells  at most 25%                                                  none, LVT as base flavour and RVT where slack allows
+SLVT share of standard cells  at most 25%                                                  under 15%: LVT as base flavour, SLVT where repair needs it
 Static IR drop per rail       at most 3%                                                   below 1.5%
 ============================  ===========================================================  =============================================================
 
 A register-to-register path at the slow corner loses about 89 ps to the scan
 flop's clock-to-output after derate, about 30 ps to setup, 13 to 33 ps to the
 clock derate and 15 to 45 ps to skew, besides the 27 ps of uncertainty. That
-leaves about 700 ps within a region and 650 ps across the core, or about 22
-LVT gate levels. A port budget is the period less the port delay and the
-uncertainty (909 - 365 - 27 = 517 ps for the fill link). Hold into the macros
-is the largest hold cost. With about 1,200 macro input pins and up to five
-buffers each at the fast corner, the channels must leave room for about 6,000
-buffers.
+leaves about 600 ps within a region and 560 ps across the core, or about 20
+LVT gate levels, against about 22 at 909 ps. A port budget is the period
+less the port delay and the uncertainty (800 - 365 - 27 = 408 ps for the fill
+link). The reset and the chain ends have the tightest port budgets, 318 ps:
+``rst_n`` enters on the north edge and feeds the port registers at the west
+and east edges directly (section 8), and each chain's last flop drives its
+``scan_out`` pin on the north edge. Hold into the macros is the largest hold
+cost. With about 1,200 macro input pins and up to five buffers each at the
+fast corner, the channels must leave room for about 6,000 buffers.
 
-The layout is closed with LVT cells, and a leakage ECO on the routed database
-then swaps LVT cells to the RVT cell of the same function and size where the
-slack allows. An RVT cell has the same footprint and pins and leaks about a
-tenth as much at the typical corner, but it is slower. The swap keeps 30 ps of
-setup slack at the slow corner (3.3% of the period) for flat timing at
-integration and later ECOs, and 10 ps of hold at the fast corner, each with a
-small guard. Both the sign-off extraction and the flow's, which the hand-off
-views carry, must meet the floors, because they differ by up to 20 ps on
-swapped paths. The clock tree is left in LVT, since its insertion and skew
-are set by it. The sixteen macros leak 2.06 mW by their typical view, 96% of
-the block's leakage at the typical corner, so the swap recovers only a small
-part of the total (run R15).
+The decode stages hold 19 to 21 LVT gate levels in their deepest cones, with
+under 1% of their delay in wires, and the queue's pick 21 (run R26). At 800
+ps these cones need faster cells, not shorter wires or another stage split,
+since F1 to F2, F2 to F3 and F3 to the chains are all deep. The layout is
+therefore closed with LVT as the base flavour, and timing repair swaps a
+cell on a failing path to the SLVT cell of the same function and size, aimed
+at 40 ps of setup slack through placement, the tree and global routing and
+at 35 ps in the closing ECO on the routed database. The swaps are counted
+against the 25% limit by a project script. Run R27 took 11.4% of the cells
+to SLVT: 6,493 logic cells, 378 flops and 41 of the 66 clock gates, whose
+enables are on setup paths; the clock buffers stay LVT. There is no leakage
+ECO in the 1.25 GHz grade, since the 30 ps kept at the slow corner serve
+flat timing at integration and later ECOs.
 
 13. Spare cells
 ===============
@@ -396,8 +453,10 @@ term of the following byte that clears or sets a decision of the body decode
 in F2 (an OR into the length cannot lower a length). The term reuses product
 terms of that byte that synthesis left, two to five existing nets, through
 one to three spare gates, and the three-input kinds run out first: the entry
-0F 0E costs 151 spares over 63 start bytes, every NAND3 of the 26 clusters in
-reach among them (integration notes, section 11.2). That is why the decode
+0F 0E costs 151 spares over 63 start bytes on release 1.3's layout, every
+NAND3 of the 26 clusters in reach among them, and 140 on the 1.25 GHz
+grade's, every NAND3 of the 27 clusters in reach (integration notes,
+section 11.2). That is why the decode
 array gets the most clusters, and why a table fix is costed and proved
 before it is taken up. A term in the write queue's ordering or
 in the lookup pick takes an AND-OR or an XOR compare. An inverted or gated
@@ -473,22 +532,30 @@ neighbouring flops and passing it through the spare's SI and QN, so that full
 scan holds. That chain then gets one flop more, and the scan DEF of the views
 is written anew.
 
-The spares are LVT and the leakage ECO leaves them so, since a metal-only
-change cannot change a threshold, and a fix that lands on a critical path
-needs the fast cells. They leak about 15 uW at SS 100 C, 0.6% of the block
-(run R18). No repair, hold buffer or threshold swap may move, resize or use a
-spare. The flow marks them as not to be touched, and a project script checks
-after the layout that every planned spare is present at its planned place
-with every input on a tie net of its own cluster and no load on its output,
-and that each region keeps the distance above. A metal-only ECO lists the
-spares that it takes into use, and the script then exempts those from the
-tie and load rules and reports the distances without judging them.
+The spares are LVT, since a metal-only change cannot change a threshold, and
+a fix that lands on a critical path needs the fast cells. They leak about 15
+uW at SS 100 C, 0.6% of the block (run R18). No repair, hold buffer or
+threshold swap may move, resize or use a spare. The flow marks them as not to
+be touched, and a project script checks after the layout that every planned
+spare is present at its planned place with every input on a tie net of its
+own cluster and no load on its output, and that each region keeps the
+distance above. A metal-only ECO lists the spares that it takes into use,
+and the script then exempts those from the tie and load rules and reports
+the distances without judging them. In the 1.25 GHz grade every spare is
+free, since entry fill, which release 1.4 added by spares, is in the RTL.
 
-The leakage ECO leaves many paths with only 30 to 50 ps of setup slack at the
-slow corner, and a spare gate in series with its wires costs about 30 ps
-there. A change that adds logic to a path must therefore be timed before it
-is taken up. Where a path lacks the slack, the change needs another place in
-the logic or a new layout, since a threshold cannot be changed in metal.
+A spare gate in series with its wires costs about 30 ps at the slow corner,
+so a change that adds logic to a path must be timed before it is taken up,
+and the 30 ps of setup that every repair keeps (section 12) are what such a
+change spends. Where a path lacks the slack, the change needs another place
+in the logic or a new layout. The 0F 0E fix is fitted on every layout of the
+grade by ``make decode-fix-place`` and ``make decode-fix-final``, which fail
+where a start byte has no proved fix in reach with setup met after it. On
+the final layout (run R27, which R29 rebuilt byte for byte) the joins have
+79.5 to 225.1 ps of setup slack before the fix, all 63 start bytes are
+served by 140 spares, and the least slack after the fix is 18.2 ps, with 5
+start bytes under 30 ps. The provision serves the fix, with every NAND3 in
+reach taken, as on release 1.3's layout.
 
 14. Verification
 ================
