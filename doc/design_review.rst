@@ -149,3 +149,52 @@ DR-25  moderate  The plan costs a wrong decode-table entry as a  None in the lay
                  NAND3 in reach, and leaves 17 three-input
                  gates besides AOI22 for a second entry
 =====  ========  ==============================================  ==================================================  ==========================
+
+6. Findings of the 1.25 GHz grade's review
+==========================================
+
+The plan of the 1.25 GHz grade (specification, section 1.1) was reviewed
+once against its budgets before work began (GR-1 to GR-5), and the cases
+below it were found while closing the layout. Each gives the run that
+covers it.
+
+=====  ========  ==============================================  ==================================================  ==========================
+ID     Severity  Failing case                                    Fix                                                 Covered by
+=====  ========  ==============================================  ==================================================  ==========================
+GR-1   serious   ``rst_n`` and ``scan_out`` keep 455 ps outside  No exception against the locked budgets: repair     runs R26 and R27 (port
+                 in mode ``func``, which leaves 318 ps in the    at 800 ps with a 40 ps aim buffers and sizes the    slacks, paths by class),
+                 block; by the port-arc table of release 1.4's   reset's distribution and the chain ends, and        R29 (sign-off), the
+                 port paths they fail at 800 ps by about 41 and  sign-off reads every port group at +30 ps or more   port-arc table of the
+                 61 ps                                                                                               grade
+GR-2   serious   A grade closed with only +10 ps of setup would  Every repair keeps 30 ps at SS with a guard (40 ps   decode-fix fit on the
+                 give away section 12's 30 ps, and the 0F 0E     aim, 35 ps in the closing ECO); the fit runs on     trial (R26), on R27's
+                 fix takes up to about 42 ps at its joins, so a  each placed and final layout and fails where a      placed and final layout
+                 decode closed at the floor takes no fix         start byte keeps less than 0 ps after the fix       (R29's, byte for byte)
+GR-3   serious   The period sits in files that the release 1.3   The 1.3 and 1.4 chain is retired from the tree      commit a639f64, README
+                 and 1.4 chain shares: a new period would        (frozen sources, leakage and metal-only ECO         section 5
+                 rebuild release 1.3's base at 800 ps and time   stages, their configurations); release 1.4 stays
+                 release 1.4's layout at the wrong period        buildable from commit 6861dc0
+GR-4   moderate  A release at a slower period would miss the     The grade's configuration holds the period goal at  runs R29 and R30
+                 period goal and could not pass the release      0.800 ns; the 909 ps timing of the same layout is
+                 bars                                            a separate run of the timing group
+GR-5   moderate  A second full flow in CI would double its time  CI runs the grade's flow alone; the release 1.3     CI's measured time (run
+                                                                 and 1.4 chain left CI with the tree                 R29's record)
+GR-6   moderate  The decode cones hold 19 to 21 LVT levels with  SLVT swaps in repair, 11.4% of the cells, under     runs R26 and R27 (paths
+                 under 1% of their delay in wires, so no         the plan's 15%                                      by class), the SLVT
+                 placement or stage split gives 30 ps at 800 ps                                                      check
+GR-7   minor     The floorplan text places the whole decode in   The text now says where the last group lies; it     runs R26 and R27
+                 the west part, but start bytes 48 to 63 sit at  times no worse than the others (+59.0 ps into F2
+                 the strip's west end (R20, R26, R27)            in R27)
+GR-8   moderate  The fill pins' hold budget of 0 ps from the     None in the layout: clocking the fill and F1        run R28
+                 mean arrival, with the fill registers behind    registers 20 ps early saved 763 and 837 buffers
+                 their gates 25 to 28 ps after that mean, costs  there, but deepened the tree and cost 508 more
+                 about five hold buffers a bit, 2,334 in all     elsewhere or 49 ps of setup; listed in the
+                                                                 integration notes
+GR-9   serious   At 800 ps repair rebuilds cones and swaps       The proof takes the synthesis register map alone    run R29 (``make signoff``),
+                 thresholds, and the proof of the routed         as its hint, and passed in 43 seconds; the          CI
+                 netlist with the synthesis stages as hints got  sign-off command's own equivalence passed
+                 no answer in 13 minutes
+GR-10  minor     Global routing leaves one gcell edge over       None that held: three capacity changes read from    runs R27 and R29, the
+                 capacity beside lane 2's macro pins; detailed   the congestion reports each added overflow; listed  project's flow check
+                 routing ends with no violation                  in the pending list with its cause
+=====  ========  ==============================================  ==================================================  ==========================
