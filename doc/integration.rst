@@ -11,10 +11,9 @@ recorded in ``runs/``.
 1. Views
 ========
 
-``make views`` writes the hand-off views of the routed block, after the
-metal-only ECO of release 1.4 (section 11), into
-``build/flow/metal/final/views`` and then reads each of them
-back (``make views-check``): the LEF and each Liberty model are linked in the timing tool,
+``make views`` writes the hand-off views of the routed block of the 1.25
+GHz grade, after its closing ECO, into ``build/flow/final/views`` and then
+reads each of them back (``make views-check``): the LEF and each Liberty model are linked in the timing tool,
 the GDS is read in KLayout with the withdrawn-shape check, the netlist's ports
 are compared with the LEF's pins, both SDC files and the scan DEF are read
 with the netlist. A missing or unreadable view fails the target. The views are
@@ -38,17 +37,12 @@ View                      Content
 ``lpd_spares.csv``        spare cells with their places and tie nets (section 11)
 ========================  ===============================================================
 
-The leakage ECO changes cells' thresholds only, so the Liberty models, the GDS
-and the netlist differ from the base database's while the LEF and the
-parasitics do not. The metal-only ECO changes signal wires and the
-connections of 36 spare cells, so the netlist, GDS, SPEF, Liberty models and
-scan DEF are new in release 1.4, while no pin, cell or blockage moves. The LEF is written from the base database, and the final layout's own abstract
-must equal it but for blockages on the RVT implant layers, so the LEF of
-release 1.4 is byte for byte release 1.3's (sha256 3ef9bf2408855e89, run
-R23). The ECO's SPEF must
-equal the base's but for cell names, with a few nets whose resistors the
-extractor numbers in another order at the same totals. Standard cells are LVT
-and RVT, and the clock tree and the spare cells are LVT.
+Every view is new in release 2.0, written from the grade's own layout. The
+grade keeps release 1.4's outline, pins and macros, and ``make views`` checks
+that its LEF equals release 1.4's byte for byte once the full-die blockages
+on the SLVT implant layers, which no router reads, are left out (sha256
+3ef9bf2408855e89, run R29). Standard cells are LVT and SLVT (section 3.2);
+the clock buffers and the spare cells are LVT.
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the model's arcs
@@ -106,53 +100,61 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 ------------------
 
 The block's power in the workload run (a lookup every cycle and a line every
-cycle on other banks, at 909 ps) and its static drop at the typical corner
-are listed below. They come from the sign-off command in run R24, on the
-layout after the metal-only ECO of release 1.4.
+cycle on other banks, at 800 ps) and its static drop at the typical corner
+are listed below, from the sign-off command in run R29, beside release 1.4's
+at 909 ps (run R24). Each macro draws its Liberty power in the workload,
+which covers the 2.27 mW while accessed and 0.1 mW idle that the 1.25 GHz
+grade asks of the IR analysis.
 
-==========================  ===========
-Figure                      Value
-==========================  ===========
-Total power                 53.5 mW
-Macros (typical view)       28.1 mW
-Clock network               4.8 mW
-Spare cells                 0.11 mW
-Leakage                     2.09 mW
-Leakage of the macros       2.06 mW
-Static drop, VDD            1.11% (7.8 mV)
-Static drop, VSS            0.78% (5.4 mV)
-==========================  ===========
+==========================  ==============  ==============
+Figure                      R29, 800 ps     R24, 909 ps
+==========================  ==============  ==============
+Total power                 61.2 mW         53.5 mW
+Energy a cycle              49.0 pJ         48.6 pJ
+Macros (typical view)       31.7 mW         28.1 mW
+Clock network               5.6 mW          4.8 mW
+Spare cells                 0.11 mW         0.11 mW
+Leakage                     2.24 mW         2.09 mW
+Leakage of the macros       2.06 mW         2.06 mW
+Static drop, VDD            1.26% (8.8 mV)  1.11% (7.8 mV)
+Static drop, VSS            1.01% (7.1 mV)  0.78% (5.4 mV)
+==========================  ==============  ==============
 
 The drop is the block's own, from the M9 straps down. The core's grid and
 bumps add theirs, and the sum must stay within 3% of the supply. Each macro's
-power is the typical Liberty view's, so the macro part is an estimate.
+power is the typical Liberty view's, so the macro part is an estimate. The
+power goal of the grade is at most 64.0 mW.
 
-Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.44 mW by the project's
-leakage check (run R24): 0.37 mW of standard cells from the slow Liberty and
-the macros' 2.06 mW from their typical view, since the kit has no slow one.
-The real macro figure at 100 C will be higher. Of the standard cells, 77% are
-RVT and 23% LVT, the clock tree and the spare cells among the latter.
+Leakage at the slow corner (SS, 0.63 V, 100 C) is 3.59 mW by the project's
+leakage report (run R29), against 2.44 mW for release 1.4 (run R24): 1.52 mW
+of standard cells from the slow Liberty, of which the 6,912 SLVT cells leak
+0.65 mW, and the macros' 2.06 mW from their typical view, since the kit has
+no slow one. The real macro figure at 100 C will be higher. Of the standard
+cells, 89% are LVT and 11% SLVT; the clock buffers and the spare cells are
+LVT.
 
 4. Clock
 ========
 
 ``clk`` enters at the north edge and drives one tree over every register and
-all sixteen macros. The insertion delay from the clock pin to the registers
-and macros in mode ``func`` is listed below, from the project's clock-tree
-check on the final layout of run R24, equal to R19's. The L1 and fetch trees must be
-built to the same insertion at each corner, because the port budgets below
-carry no skew allowance.
+all sixteen macros, at 800 ps in mode ``func`` (the 1.25 GHz grade). The
+insertion delay from the clock pin to the registers and macros in mode
+``func`` is listed below, from the project's clock-tree check on the final
+layout of run R29. The L1 and fetch trees must be built to the same insertion
+at each corner, because the port budgets below carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       271.4       291.8        309.1       37.7
-Typical    198.8       217.2        233.9       35.1
-Fast       158.5       175.8        192.5       34.0
+Slow       272.1       286.3        304.3       32.2
+Typical    204.8       217.2        233.2       28.5
+Fast       164.9       178.3        193.4       28.5
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
-slow corner. The macro's clock pin timing rests on its typical-only view.
+slow corner. The clock buffers are LVT; 41 of the 66 clock gates are SLVT,
+swapped by setup repair for their enables. The macro's clock pin timing rests
+on its typical-only view.
 
 5. Reset and store sweep
 ========================
@@ -181,7 +183,7 @@ completed at or before its edge and has not yet committed, when the enable is
 clear, during the sweep, or when none of the slot's vectors contains the
 target. The block takes one lookup and one line in every cycle, on different
 line banks, at 64 offsets per cycle. The workload run of the testbench
-measured the figures below in run R24, and at 32 offsets in run R06.
+measured the figures below in run R29 at 800 ps, and at 32 offsets in run R06.
 
 =================================  ===========  ===========
 Figure                             Measured     Target
@@ -231,61 +233,67 @@ sections 2, 3.1 and 3.2, gives the exact rules.
 ===============
 
 The port delays below are counted from the mean clock arrival at the block's
-registers, in mode ``func`` at 909 ps.
+registers, in mode ``func`` at 800 ps. They are the specification's in
+picoseconds, as at 909 ps, so the block keeps 800 ps less the delay and the
+27 ps of uncertainty.
 
-=====================================  =============
-Ports                                  Delay outside
-=====================================  =============
-``fill_*`` inputs                      365 ps
-``fill_ready``, ``fill_ack_*``         365 ps
-``lookup_*`` inputs                    455 ps
-``response_*`` outputs                 410 ps
-``rst_n``, ``scan_*``                  455 ps
-=====================================  =============
+=====================================  =============  ==============
+Ports                                  Delay outside  Block's share
+=====================================  =============  ==============
+``fill_*`` inputs                      365 ps         408 ps
+``fill_ready``, ``fill_ack_*``         365 ps         408 ps
+``lookup_*`` inputs                    455 ps         318 ps
+``response_*`` outputs                 410 ps         363 ps
+``rst_n``, ``scan_*``                  455 ps         318 ps
+=====================================  =============  ==============
 
 Every input is registered at its pin and every output comes straight from a
 register, so the block's own part of each port path is one cell and its
-wire.
+wire, but for ``rst_n``, which feeds the next state of the port registers
+directly (section 5) through the reset's distribution from the north edge.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block after the leakage ECO within 2.4 ps on every interface (run R18, whose
-layout R19 rebuilt byte for byte), as the *Phyllite-LPD port arcs* table
-gives in full. The leakage ECO made the port paths slower than release 1.1's
-(507 ps): the longest response clock to output is 601 ps and the fill input
-setup 90 ps, each still meeting its budget with at least 30 ps of setup
-slack. The table was not written again for release 1.4. The metal-only ECO
-touches one net on a port's path, a leaf net of the ``scan_enable`` tree
-that gained the new flop's SE pin, and no other net between a port and its
-register; its new views' models were read back but not compared arc by arc
-with the flat layout.
-The core must apply its 5% derates to the models too, since their
-clock-to-output arcs carry none. The block asks for up to 191 ps of input
-hold at ``clk`` (``scan_in`` and ``fill_*``), because its clock reaches the
-input registers about 265 to 305 ps after the edge at ``clk``. The core's tree must match that insertion (section 4).
+block within 2.2 ps on every interface (run R29), as the *Phyllite-LPD port
+arcs* table gives in full. At 800 ps the ports are faster than release
+1.4's: the longest response clock to output is 508.5 ps (600.6 ps before),
+the longest ``scan_out`` clock to output 513.0 ps (650.9 ps at
+``scan_out[13]``) and the ``rst_n`` setup -28.4 ps (87.4 ps), each meeting
+its budget with at least 30 ps of setup slack. The core must apply its 5%
+derates to the models too, since their clock-to-output arcs carry none. The
+block asks for up to 190 ps of input hold at ``clk`` (``scan_in``, and 182
+ps at ``fill_*``), because its clock reaches the input registers about 272
+to 304 ps after the edge at ``clk``. The core's tree must match that insertion (section 4).
+
+The fill pins' hold budget of 0 ps from the mean arrival costs about five
+hold buffers for each ``fill_data`` bit (2,334 in all), because the fill
+link's registers sit behind their clock gates and are clocked 25 to 28 ps
+after the mean at the fast corner. Clocking them early saved buffers there
+but deepened the tree (run R28), so the buffers stay; a core that can give
+the fill inputs some hold delay outside would save them.
 
 8. Test mode
 ============
 
 Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
-100 MHz on ``clk``. Chains 0 to 13 hold 690 scan flops and chains 14 and 15 hold 689, each from
-``scan_in[i]`` to ``scan_out[i]``. Chain 13 held 689 until release 1.4,
-whose metal-only ECO passes it through the spare flop that holds entry fill
-(``spare_chains_09_dff_0``, in the start chains' column at y = 196 um),
-between ``u_queue.g_entry[0].vector[226]`` and
-``u_queue.g_entry[2].vector[150]`` in the east channel; the two links run
-about 130 um each way, driven by the existing hold buffer on the way in and
-by the spare cluster's BUFx4f on the way out. No chain of 14 or 15 passes
-the west part, so the added flop could not join a nearer chain without
-making one chain two flops longer than another. ``lpd_scan.def`` lists every chain in its
-SCANCHAINS section with its flops in shift order, each entered at SI and left
-at QN. Each scan flop drives QN, the complement of its stored bit, so the
-chains of 690 flops do not invert from ``scan_in`` to ``scan_out`` and the
-chains of 689 do. Within each chain the flops behind one clock gate follow
-each other. The store's chip and write enables are held low
-while ``scan_enable`` is high, so shifting never writes the macros, and the
-macros are not on any chain. The chains are stitched by placement, so their
-order is given by the scan DEF of the views. The other 71 spare flops are scan flops held off
-the chains with SE and SI tied low (section 11).
+100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15
+hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R29; release 1.4
+had 14 of 690 and 2 of 689, with the entry fill register on a spare flop in
+chain 13). ``lpd_scan.def`` lists every chain in its SCANCHAINS section with
+its flops in shift order, each entered at SI and left at QN. Each scan flop
+drives QN, the complement of its stored bit, so the chains of 690 flops do
+not invert from ``scan_in`` to ``scan_out`` and the three chains of 689 do.
+Within each chain the flops behind one clock gate follow each other. The
+store's chip and write enables are held low while ``scan_enable`` is high,
+so shifting never writes the macros, and the macros are not on any chain.
+The chains are stitched by placement, so their order is given by the scan
+DEF of the views. The 72 spare flops are scan flops held off the chains with
+SE and SI tied low (section 11).
+
+In mode ``func`` each chain's last flop drives its ``scan_out`` pin on the
+north edge within the 318 ps that the 455 ps output delay leaves at 800 ps.
+The worst chain end, ``scan_out[13]`` from ``u_lookup.g_lane[2].word[8]``,
+has +70.2 ps of setup slack by the flow's timing (run R27, whose layout
+R29 rebuilt byte for byte).
 
 9. Store macro
 ==============
@@ -343,97 +351,39 @@ passes a chain through it, from the QN of a neighbouring flop into its SI
 and from its QN on, and ties its SE to ``scan_enable``, so that full scan
 holds and that chain grows by one flop. The change lists the spares it takes
 into use for ``scripts/check_spares.py`` (``--used``), which then checks the
-rest as before. The clusters and the logic that a change in each region can
-reach are listed below, with the largest distance from a logic cell of the
-region to a complete cluster in the layout of run R19, before any spare was
-used (section 11.1 gives the distances that remain).
+rest as before. In the 1.25 GHz grade all 1,152 spares are free. The
+clusters and the logic that a change in each region can reach are listed
+below, with the largest distance from a logic cell of the region to a
+complete cluster in the final layout of run R29.
 
 ===============================  ========  ===============================================  =============
 Region                           Clusters  Logic there                                      Distance (um)
 ===============================  ========  ===============================================  =============
-Decode array                     22        length decoders of the 64 offsets                14.6
+Decode array                     22        length decoders of the 64 offsets                14.5
 Start chains                     11        chain logic of each 16-byte segment              13.8
 Pin channel of lanes 0 and 1     11        bank multiplexers, L3, W1 and hold buffers       10.9
-Pin channel of lanes 2 and 3     11        bank multiplexers, L3, W1 and hold buffers       10.9
-Strip south of the array         16        write queue, lookup stages L0, L1 and L4         18.3
-Pick fence                       1         lookup pick, its selects, response registers     13.9
+Pin channel of lanes 2 and 3     11        bank multiplexers, L3, W1 and hold buffers       11.0
+Strip south of the array         16        write queue, lookup stages L0, L1 and L4,        18.0
+                                           decode of start bytes 48 to 63
+Pick fence                       1         lookup pick, its selects, response registers     14.0
 ===============================  ========  ===============================================  =============
 
-The decoders lie in byte order from north to south, so a fix in the decode
-tables that is repeated for several offsets uses the clusters beside each
-offset's band. The spares are excluded from the leakage ECO and from
-every repair, and the clusters' places are fixed, so the list holds for every
-later release built from these scripts.
+The decoders lie in byte order from north to south, the last 16-byte group
+at the strip's west end, so a fix in the decode tables that is repeated for
+several offsets uses the clusters beside each offset's band. The spares are
+excluded from every repair and threshold swap, and the clusters' places are
+fixed, so the list holds for every later release built from these scripts.
 
-11.1 First use: entry fill (release 1.4)
-----------------------------------------
+11.1 Entry fill, from spares to the RTL
+---------------------------------------
 
-Release 1.4 adds the entry fill register (section 6.1) to the release 1.3
-layout by metal and via changes only. The change is an edit list,
-``eco/entry_fill.eco``, written by ``eco/entry_fill.py`` from the logic
-below and the nets of the release 1.3 netlist (QN is a flop's complement):
-
-- the register: a spare scan flop on the ungated tree, loaded through the
-  cluster's AOI22 as a hold multiplexer when the configuration gate's enable
-  (packet or reset) is high, with the value ``rst_n & fill_data[2]`` from a
-  NAND2 and the hold select from an inverter;
-- policy and entry fill from a NOR2 beside the policy flop, carried 180 um
-  south to the entry logic by the cluster's BUFx4f;
-- the default entry's net driven by an OR2 of the old term and ``policy &
-  entry fill & !valid[0]``, with the old AND5 moved to a net of its own;
-- for entries 1 to 3, the lower-valid terms (NAND2, NAND3, OR2), the taken
-  term (NOR2), the valid bit set (NAND2) and each of the 18 offset bits
-  cleared (NOR2, or a NOR3, AOI21 or AOI22 wired as one) in front of the
-  first side-band stage, where the offset's inverter or hold buffer was
-  driven before.
-
-The spares taken are listed below by region and kind (run R23).
-
-=========  ===========================================================  =====
-Region     Kinds                                                        Count
-=========  ===========================================================  =====
-Strip      NOR2 8, NAND2 4, NOR3 4, AOI21 4, AOI22 3, OR2 2, AND2 1,    27
-           NAND3 1
-Decode     NOR2 3, BUFx4f 1                                             4
-Chains     SDFHx1 1, AOI22 1, NAND2 1, INVx2 1, BUFx4f 1                5
-Total      in seven clusters: strip 00, 01, 08 and 09, decode 00 and     36
-           19, chains 09
-=========  ===========================================================  =====
-
-The edit list holds 321 edits: 36 spares taken, 36 nets created, 106 pins
-cut (83 tie-offs of used spare inputs, the 21 flop and buffer inputs that
-move onto the new logic, the old AND5's output and one scan link) and 142
-connected, and one line that names the RTL register that the spare flop
-holds. The 18 inverters that drove the offset
-bits keep their places and drive nets with no load. Chain 13 passes through
-the new flop (section 8).
-
-The stage ``make metal`` reads the leakage ECO's database, applies the edits
-in order and stops on the first whose precondition fails: a spare taken must
-have every input on a tie net of its own cluster and no output on a net, a
-pin cut must be on the net named, a pin connected must be free and the net
-must exist. It then checks that no instance was added, removed, moved,
-resized or turned and that no input is left open, reroutes the touched nets
-alone (incremental global routing with their wires removed, then detailed
-routing), checks that the grid's shapes are unchanged, traces the scan
-chains again and times every touched net. The router rerouted the 99
-touched nets and rewired one neighbour, with no violation. The frozen check
-of the level's sign-off then compares the result with the release 1.3
-layout: ports, pins, outline, placement, the cells and fill
-(``base_layers``), the clock tree and the layers from V7 up are unchanged.
-
-The equivalence proof pairs the new register with its spare flop through
-the edit list's register line, since the new RTL's synthesis never produced
-this netlist.
-
-After the change 1,116 spares remain, 65 clusters of them whole. A whole
-cluster is what the reach rule counts, so the largest distances to one grew
-where clusters were used in part: 51.6 um in the strip's west end (limit
-19), 27.9 um in the decode array's north and south ends and 21.5 um in the
-start chains (limit 15), while the channels and the pick fence keep theirs.
-The used clusters' other cells are still tied and free, and the spare list
-marks each spare as used or free. A later change in those corners takes
-them, or the nearest whole cluster, with longer wires.
+Release 1.4 added the entry fill register (section 6.1) to the release 1.3
+layout by metal and via changes only, with 36 spares in seven clusters; its
+integration notes (commit 6861dc0, section 11.1) give the edit list, the
+chain that passed through the spare flop and the distances that remained.
+From release 2.0 the layout is built from the RTL that holds the register,
+so the logic is ordinary synthesized logic, no spare is in use, and the scan
+chains hold only functional flops.
 
 11.2 A decode-table fix: 0F 0E
 ------------------------------
@@ -565,6 +515,40 @@ start byte in F2 rather than the length, because an OR cannot lower a length
 of 3 or more to 2, and it is repeated for each of the 63 start bytes, not for
 each offset.
 
-The figures come from ``scripts/decode_fix_cost.py`` and
-``scripts/decode_fix_paths.tcl``, run by hand for this note and not in the
-test command; the review table's DR-25 gives the finding.
+The figures above come from ``scripts/decode_fix_cost.py`` and
+``scripts/decode_fix_paths.tcl`` on release 1.3's routed layout at 909 ps
+(run R23); the review table's DR-25 gives the finding.
+
+11.3 The 0F 0E fit at 800 ps
+----------------------------
+
+``make decode-fix-place`` fits the same fix, with the exact term, to a placed
+layout (its netlist written from the placed DEF, wires estimated from the
+placement, ideal clocks), and ``make decode-fix-final`` to the routed final
+layout with its parasitics. Each fails where a start byte has no proved join
+or no fitted way that keeps at least ``FIX_MIN_SLACK`` (0 ps) of setup slack
+after the fix. They run by hand, after ``make place`` or ``make eco``, and
+take about 20 minutes each, most of it the proofs; the test command does not
+run them. On the grade's layouts:
+
+=========================  ==============  ===============  ===============
+Figure                     Trial, placed   R27, placed      R27 final
+                           (run R26)                        (R29's layout)
+=========================  ==============  ===============  ===============
+Start bytes served         63 of 63        63 of 63         63 of 63
+Spares fitted              140             141              140
+NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27
+Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1
+Least slack after (ps)     15.6            2.5              18.2
+Start bytes under 30 ps    7               6                5
+after the fix
+=========================  ==============  ===============  ===============
+
+On the final layout the fix takes 24 NAND2, 11 NOR2, 11 AND2, 6 OR2, 23
+AOI21, 21 OAI21, 27 NAND3 and 17 NOR3 of the 27 clusters in reach, and the
+least slack after it is at start byte 43. The provision serves the fix at
+800 ps. The placed layout of R27 reads lower, because its repair had not yet
+reached the 30 ps that the tree and global-route stages then took it to
+(run R27). The limits of the figures are those of section 11.2: the new
+wires are not routed or extracted, hold and the extra load on the reused
+nets are not timed, and an added gate counts 30 ps.
