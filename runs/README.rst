@@ -51,6 +51,12 @@ R22  a3c61c4  sign-off         +38.1           0         +11.5 (fast)   0 edges 
 R23  d1e973a  metal-only ECO   +32.6           0         +11.5 (fast)   n/a       0             9,623
 R24  eda46a1  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
 R25  6861dc0  sign-off         +38.1           0         +11.5 (fast)   0 edges   0 (0 deck)    9,623
+R26  445fbf5  trial, 800 ps    +18.8           0         +12.6 (fast)   3 edges   0             9,741
+R26  445fbf5  timing, 800 ps   +24.1           0         +12.6 (fast)   n/a       n/a           9,741
+R27  0156b35  closing ECO      +56.1           0         +12.2 (fast)   1 edge    0             9,485
+R27  0156b35  timing, 800 ps   +59.3           0         +12.0 (fast)   n/a       n/a           9,485
+R28  0156b35  closing ECO      +50.1, +7.1     0         +12.2 (fast)   n/a       0             9,650, 9,537
+R29  454477b  sign-off         +59.3           0         +12.0 (fast)   1 edge    0 (0 deck)    9,485
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -102,6 +108,16 @@ The records are listed below.
 - ``r24_metal_signoff.rst``: whole sign-off run of the metal-only ECO from a
   fresh clone, which recorded its figures, before and after, and the record
   run R25 on the release commit.
+- ``r26_grade_trial.rst``: release 1.4's RTL synthesized at 800 ps and laid
+  out on its floorplan with release 1.4's settings, paths by class, and where
+  the decode of the last start bytes sits.
+- ``r27_grade_attempt1.rst``: first attempt at the 1.25 GHz grade: SLVT in
+  repair, a 40 ps aim and setup repair in the closing ECO.
+- ``r28_hold_buffers.rst``: hold buffers by path class on R13, R20, R27 and
+  two tries that clocked the fill and F1 registers early.
+- ``r29_grade_signoff.rst``: whole sign-off run of the 1.25 GHz grade from a
+  fresh clone, which recorded its figures, the three starts before it, the
+  equivalence hint, the global-route overflow tries and CI's time.
 
 3. RTL freeze
 =============
@@ -115,5 +131,6 @@ flow: a die of 149.472 by 222.480 um (33,255 um2) and a core of 145.152 by
 channels within that core. Later RTL changes need a reason from a report, a
 review or a failing test. Release 1.4 changed the function (the entry fill
 register, commits d3ceab0 and 57e9b54) and reached the layout by a
-metal-only ECO; the release 1.3 RTL that the layout is built from stays in
-``frozen/release-1.3``.
+metal-only ECO on the release 1.3 layout, whose RTL stays in commit
+a3c61c4. From release 2.0 the layout is built from the RTL of the tree
+again, at 800 ps.
