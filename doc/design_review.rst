@@ -190,7 +190,7 @@ GR-8   moderate  The fill pins' hold budget of 0 ps from the     None in the lay
                  their gates 25 to 28 ps after that mean, costs  there, but deepened the tree and cost 508 more
                  about five hold buffers a bit, 2,334 in all     elsewhere or 49 ps of setup; listed in the
                                                                  integration notes
-GR-9   serious   At 800 ps repair rebuilds cones and swaps       The proof takes the synthesis register map alone    run R29 (``make signoff``),
+GR-9   serious   At 800 ps repair rebuilds cones and swaps       The proof takes the synthesis register map alone    run R29 (make signoff),
                  thresholds, and the proof of the routed         as its hint, and passed in 43 seconds; the          CI
                  netlist with the synthesis stages as hints got  sign-off command's own equivalence passed
                  no answer in 13 minutes
