@@ -166,8 +166,8 @@ GR-1   serious   ``rst_n`` and ``scan_out`` keep 455 ps outside  No exception ag
                  block; by the port-arc table of release 1.4's   reset's distribution and the chain ends, and        R29 (sign-off), the
                  port paths they fail at 800 ps by about 41 and  sign-off reads every port group at +30 ps or more   port-arc table of the
                  61 ps                                                                                               grade
-GR-2   serious   A grade closed with only +10 ps of setup would  Every repair keeps 30 ps at SS with a guard (40 ps   decode-fix fit on the
-                 give away section 12's 30 ps, and the 0F 0E     aim, 35 ps in the closing ECO); the fit runs on     trial (R26), on R27's
+GR-2   serious   A grade closed with only +10 ps of setup would  Every repair keeps 30 ps at SS with a guard (40     decode-fix fit on the
+                 give away section 12's 30 ps, and the 0F 0E     ps aim, 35 in the closing ECO); the fit runs on     trial (R26), on R27's
                  fix takes up to about 42 ps at its joins, so a  each placed and final layout and fails where a      placed and final layout
                  decode closed at the floor takes no fix         start byte keeps less than 0 ps after the fix       (R29's, byte for byte)
 GR-3   serious   The period sits in files that the release 1.3   The 1.3 and 1.4 chain is retired from the tree      commit a639f64, README
