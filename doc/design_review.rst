@@ -179,7 +179,7 @@ GR-4   moderate  A release at a slower period would miss the     The grade's con
                  bars                                            a separate run of the timing group
 GR-5   moderate  A second full flow in CI would double its time  CI runs the grade's flow alone; the release 1.3     CI's measured time (run
                                                                  and 1.4 chain left CI with the tree                 R29's record)
-GR-6   moderate  The decode cones hold 19 to 21 LVT levels with  SLVT swaps in repair, 11.4% of the cells, under     runs R26 and R27 (paths
+GR-6   moderate  The decode cones hold 19 to 21 LVT levels with  SLVT swaps in repair, 11.1% of the cells, under     runs R26 and R27 (paths
                  under 1% of their delay in wires, so no         the plan's 15%                                      by class), the SLVT
                  placement or stage split gives 30 ps at 800 ps                                                      check
 GR-7   minor     The floorplan text places the whole decode in   The text now says where the last group lies; it     runs R26 and R27

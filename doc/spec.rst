@@ -432,7 +432,7 @@ therefore closed with LVT as the base flavour, and timing repair swaps a
 cell on a failing path to the SLVT cell of the same function and size, aimed
 at 40 ps of setup slack through placement, the tree and global routing and
 at 35 ps in the closing ECO on the routed database. The swaps are counted
-against the 25% limit by a project script. Run R27 took 11.4% of the cells
+against the 25% limit by a project script. Run R27 took 11.1% of the cells
 to SLVT: 6,493 logic cells, 378 flops and 41 of the 66 clock gates, whose
 enables are on setup paths; the clock buffers stay LVT. There is no leakage
 ECO in the 1.25 GHz grade, since the 30 ps kept at the slow corner serve

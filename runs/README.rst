@@ -57,6 +57,7 @@ R27  0156b35  closing ECO      +56.1           0         +12.2 (fast)   1 edge  
 R27  0156b35  timing, 800 ps   +59.3           0         +12.0 (fast)   n/a       n/a           9,485
 R28  0156b35  closing ECO      +50.1, +7.1     0         +12.2 (fast)   n/a       0             9,650, 9,537
 R29  454477b  sign-off         +59.3           0         +12.0 (fast)   1 edge    0 (0 deck)    9,485
+R30  032db93  release          +59.3           0         +12.0 (fast)   1 edge    0 (0 deck)    9,485
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -118,6 +119,8 @@ The records are listed below.
 - ``r29_grade_signoff.rst``: whole sign-off run of the 1.25 GHz grade from a
   fresh clone, which recorded its figures, the three starts before it, the
   equivalence hint, the global-route overflow tries and CI's time.
+- ``r30_grade_release.rst``: second sign-off run on the release commit, with
+  the record check and the command's release bars.
 
 3. RTL freeze
 =============

@@ -46,7 +46,7 @@ Endpoints under 30 ps, flow           17               0
 Standard cells                        63,697           62,184
 Buffers                               8,449            8,022
 Standard-cell area (um2)              9,740.9          9,485.3
-SLVT cells                            0                6,913 (11.39%)
+SLVT cells                            0                6,912 (11.12%)
 Clock insertion at SS, flow (ps)      262.8 to 303.7   272.1 to 304.3
 Clock skew at SS, flow (ps)           40.9             32.2
 Global-route overflow                 3 gcell edges    1 gcell edge
@@ -75,7 +75,7 @@ Sweep to macros           152.3   7       9.8
 
 The SLVT swaps came in the placement stage's repair (9,354 swaps, many
 taken back later), the tree's repair (4,090) and the global route's repair
-(4,731); 6,913 SLVT cells remain, mostly in the decode cones. Area is 2.6%
+(4,731); 6,912 SLVT cells remain, mostly in the decode cones. Area is 2.6%
 below R26's, since SLVT cells let repair drop buffers and upsizing.
 
 The placed layout read worse than R26's (-19.1 ps with ideal clocks, 248

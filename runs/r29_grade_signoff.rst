@@ -118,7 +118,7 @@ Router violations, DRC judged          0, 0 (69 of 345      0, 0
 Coverage, lines and branches           100%, 100%           100%, 100%
 Mutants, all and control               30 of 30, 20 of 20   30 of 30, 20 of 20
                                                             (R25)
-SLVT share (own check)                 11.39%               0%
+SLVT share (own check)                 11.12%               0%
 Leakage at SS 100 C (own report, mW)   3.59                 2.44
 =====================================  ===================  ===================
 
@@ -144,3 +144,23 @@ closing ECO with its checks, the early sign-off on the placed layout, and
 the final netlist's equivalence (43 s). A start on commit 59f97b2 had
 stopped on that equivalence after 27 minutes, no answer with the stage
 hints (section 3).
+
+7. The same layout at 909 ps
+============================
+
+``make signoff-909`` then ran the sign-off command's timing group alone on
+R29's layout with the period at 909 ps (``-D period=909``, 42 minutes):
+
+=====================================  =====================
+Figure                                 909 ps
+=====================================  =====================
+Setup WNS at SS, TT, FF (ps)           +168.3, +227.1,
+                                       +258.6
+Hold WNS at FF, TT, SS (ps)            +12.0, +17.2, +28.5
+=====================================  =====================
+
+Slack (36 items), clocks, electrical, corners, constraints and exceptions
+passed. The one failure is the ``sdc`` check's ``target/clk``, which asks
+that some mode meet the design file's target of 0.8 ns; at 909 ps no mode
+can, so ``make signoff-909`` exits with that one failure by construction.
+The layout therefore serves the 1.1 GHz grade with 168 ps of setup at SS.
