@@ -44,13 +44,13 @@ the power of at most 64.0 mW. The project's own checks before it passed but
 for the flow check's one global-route gcell edge, which stands listed
 (section 4): floorplan, withdrawn shape, bump sources, spares (6,637 items),
 views read back (the LEF equal to release 1.4's but for SLVT implant
-blockages, sha256 3ef9bf2408855e89 without them), equivalence by eqcheck,
+blockages, sha256 3ef9bf2408855e89 without them), the project's equivalence proof,
 scan shift and four-state simulations, the SLVT share and the clock tree.
 
 3. Equivalence
 ==============
 
-eqcheck proved the synthesized netlist equal to the RTL in about a minute
+The project's equivalence proof took about a minute on the synthesized netlist
 with the synthesis stages as hints, but gave no answer on the routed
 netlist in 13 minutes, nor on netlists written from the placed and the
 tree-stage databases in 25 (budget 1,500 s each), and none either on the

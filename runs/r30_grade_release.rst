@@ -10,7 +10,7 @@ the hand-off views were written and read back again (the abstract without
 SLVT implant blockages equal to release 1.4's LEF, sha256
 3ef9bf2408855e89), and the project's checks ran again: floorplan, withdrawn
 shape, flow (the one listed gcell edge open), bump sources, leakage report,
-spares, equivalence by eqcheck with the register map hint, scan shift and
+spares, the project's equivalence proof with the register map hint, scan shift and
 four-state simulations, the SLVT share (11.12%) and the clock tree. The
 command's verdict, under the release bars::
 
