@@ -24,6 +24,7 @@ include scripts/checks.mk
 include scripts/picture.mk
 include scripts/leakage.mk
 include scripts/spares.mk
+include scripts/census.mk
 include scripts/decode_fix.mk
 include tests/bench/entry_fill.mk
 
@@ -51,10 +52,11 @@ ci-function:
 	$(SIGNOFF_LEVEL) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci-function
 	$(MAKE) sim-offsets32 sim-write-order sim-entry-fill-mutants
 
-# Corpus, memory list and the withdrawn-shape check's own cases
+# Corpus, memory list and the planted cases of the own checks
 ci-sources:
 	tclsh tests/cases/gen_corpus.tcl -check $(BUILD)/corpus-check
-	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest check-spares-selftest
+	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest check-spares-selftest \
+	  check-census-selftest
 
 # Full-size flow through detailed routing and the closing ECO, its checks,
 # early sign-off on the placed layout and equivalence of the final netlist

@@ -88,22 +88,75 @@ class Layout:
 
 def read_lef(paths):
     directions = {}
+    sizes = {}
     for path in paths:
         macro = pin = None
         with opener(path) as lef:
-            for line in lef:
+            for number, line in enumerate(lef, 1):
                 words = line.split()
                 if not words:
                     continue
                 if words[0] == "MACRO" and len(words) > 1:
-                    macro = words[1]
+                    macro, pin = words[1], None
+                elif words[0] == "END" and len(words) > 1 and words[1] in (macro, pin):
+                    if words[1] == pin:
+                        pin = None
+                    else:
+                        macro = pin = None
                 elif words[0] == "PIN" and len(words) > 1:
                     pin = words[1]
+                elif words[0] == "SIZE" and macro and pin is None:
+                    try:
+                        sizes[macro] = float(words[1]) * float(words[3])
+                    except (IndexError, ValueError):
+                        raise CensusError(f"{path} line {number}: unreadable SIZE of {macro}")
                 elif words[0] == "DIRECTION" and macro and pin and len(words) > 1:
                     directions[(macro, base_pin(pin))] = words[1].rstrip(";")
     if not directions:
         raise CensusError("no pin directions in " + " ".join(paths))
-    return directions
+    return directions, sizes
+
+
+def check_sizes(layout, sizes, paths):
+    missing = sorted({cell for cell in layout.cells.values() if cell not in sizes})
+    if missing:
+        raise CensusError(f"{layout.label}: no SIZE for {len(missing)} masters ({', '.join(missing[:4])}) "
+                          f"in {' '.join(paths)}")
+
+
+# ------------------------------------------------------------------------------
+# Sign-off power table
+# ------------------------------------------------------------------------------
+
+POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
+POWER_KEYS = ("internal_mw", "switching_mw", "leakage_mw", "total_mw")
+COSTS = ("area_um2",) + POWER_KEYS
+
+
+def read_power(path):
+    """Internal, switching, leakage and total power in mW by instance."""
+    if not os.path.isfile(path):
+        raise CensusError(f"{path}: no such file")
+    table = {}
+    with opener(path) as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        missing = [c for c in ("instance", "cell") + POWER_COLUMNS if c not in (reader.fieldnames or ())]
+        if missing:
+            raise CensusError(f"{path}: no column {missing[0]}, not a power table")
+        for number, row in enumerate(reader, 2):
+            try:
+                values = [float(row[column]) * 1e3 for column in POWER_COLUMNS]
+            except (TypeError, ValueError):
+                values = [math.nan]
+            if not all(math.isfinite(value) for value in values):
+                raise CensusError(f"{path} line {number}: unreadable power row")
+            name = plain(row["instance"])
+            if name in table:
+                raise CensusError(f"{path} line {number}: {name} listed twice")
+            table[name] = (row["cell"], values)
+    if not table:
+        raise CensusError(f"{path}: no instances")
+    return table
 
 
 # ------------------------------------------------------------------------------
@@ -658,9 +711,49 @@ def census(layout, hold_prefix, stages):
     return rows
 
 
+def add_costs(rows, sizes, power, power_path):
+    missing = []
+    for row in rows:
+        if sizes is not None:
+            row["area_um2"] = sizes[row["cell"]]
+        if power is None:
+            continue
+        entry = power.get(row["buffer"])
+        if entry is None:
+            missing.append(row["buffer"])
+        elif entry[0] != row["cell"]:
+            raise CensusError(f"{power_path}: {row['buffer']} is {entry[0]}, the layout has "
+                              f"{row['cell']}")
+        else:
+            row.update(zip(POWER_KEYS, entry[1]))
+    if missing:
+        raise CensusError(f"{power_path}: no row for {len(missing)} of {len(rows)} hold buffers "
+                          f"({', '.join(missing[:4])})")
+
+
+def check_netlist(rows, path, netlist_rows):
+    """The netlist must hold the DEF's hold buffers with the same masters and classes."""
+    others = {row["buffer"]: row for row in netlist_rows}
+    names = {row["buffer"] for row in rows}
+    lost = sorted(names - set(others))
+    extra = sorted(set(others) - names)
+    if lost or extra:
+        raise CensusError(f"{path}: {len(lost)} hold buffers of the DEF missing, {len(extra)} not in the DEF, "
+                          f"{(lost + extra)[0]} first")
+    for row in rows:
+        other = others[row["buffer"]]
+        for key in ("cell", "sink_class", "driver_class"):
+            if other[key] != row[key]:
+                raise CensusError(f"{path}: {row['buffer']} has {key} {other[key]!r}, "
+                                  f"the DEF {row[key]!r}")
+
+
 # ------------------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------------------
+
+SCAN_LINKS = ("scan link, same clock gate", "scan link, across clock gates", "scan link, spare flop")
+
 
 def prefix_table(layout):
     table = defaultdict(Counter)
@@ -671,6 +764,10 @@ def prefix_table(layout):
         if cell_kind in ("buffer", "inverter"):
             table[name][cell_kind + "s"] += 1
     return table
+
+
+def costs(rows):
+    return [key for key in COSTS if rows and key in rows[0]]
 
 
 def class_table(rows, field):
@@ -687,12 +784,18 @@ def class_table(rows, field):
             "x_um": sum(xs) / len(xs) if xs else math.nan,
             "y_um": sum(ys) / len(ys) if ys else math.nan,
         }
+        for key in costs(members):
+            table[name][key] = sum(r[key] for r in members)
     return table
 
 
-def number(value):
-    return "" if isinstance(value, float) and math.isnan(value) else (
-        f"{value:.1f}" if isinstance(value, float) else str(value))
+def number(value, key=""):
+    if isinstance(value, float) and math.isnan(value):
+        return ""
+    if not isinstance(value, float):
+        return str(value)
+    digits = 6 if key.endswith("_mw") else 4 if key.endswith("_um2") else 1
+    return f"{value:.{digits}f}"
 
 
 def write_layout_files(out, label, rows, prefixes):
@@ -700,7 +803,7 @@ def write_layout_files(out, label, rows, prefixes):
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         for row in rows:
-            writer.writerow({k: number(v) for k, v in row.items()})
+            writer.writerow({k: number(v, k) for k, v in row.items()})
     with open(os.path.join(out, f"{label}_prefixes.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["prefix", "cells", "buffers", "inverters"])
@@ -708,43 +811,64 @@ def write_layout_files(out, label, rows, prefixes):
             writer.writerow([name, counts["cells"], counts["buffers"], counts["inverters"]])
 
 
-def comparison(results, field):
+def comparison(results, field, listed=None, group=None, total_name="all"):
     labels = [label for label, _, _, _ in results]
-    tables = {label: class_table(rows, field) for label, _, rows, _ in results}
-    names = sorted({n for t in tables.values() for n in t},
-                   key=lambda n: (-max(t.get(n, {}).get("buffers", 0) for t in tables.values()), n))
+    chosen = {label: [r for r in rows if listed is None or r[field] in listed] for label, _, rows, _ in results}
+    extras = {label: costs(rows) for label, _, rows, _ in results}
+    tables = {label: class_table(chosen[label], field) for label in labels}
+    if listed is None:
+        names = sorted({n for t in tables.values() for n in t},
+                       key=lambda n: (-max(t.get(n, {}).get("buffers", 0) for t in tables.values()), n))
+    else:
+        names = list(listed)
+    group = group or field.replace("_class", "")
     lines = []
     for name in names:
-        line = {"group": field.replace("_class", ""), "class": name}
+        line = {"group": group, "class": name}
         for label in labels:
-            entry = tables[label].get(name, {"buffers": 0, "chains": 0, "x_um": math.nan, "y_um": math.nan})
-            for key in ("buffers", "chains", "x_um", "y_um"):
-                line[f"{label} {key}"] = entry[key]
-        if len(labels) > 1:
-            line["change"] = line[f"{labels[-1]} buffers"] - line[f"{labels[0]} buffers"]
+            entry = tables[label].get(name, {"x_um": math.nan, "y_um": math.nan})
+            for key in ["buffers", "chains", "x_um", "y_um"] + extras[label]:
+                line[f"{label} {key}"] = entry.get(key, 0)
         lines.append(line)
-    total = {"group": field.replace("_class", ""), "class": "all"}
-    for label, _, rows, _ in results:
-        total[f"{label} buffers"] = len(rows)
-        total[f"{label} chains"] = len({r["chain_start"] for r in rows})
+    total = {"group": group, "class": total_name}
+    for label in labels:
+        members = chosen[label]
+        total[f"{label} buffers"] = len(members)
+        total[f"{label} chains"] = len({r["chain_start"] for r in members})
         total[f"{label} x_um"] = math.nan
         total[f"{label} y_um"] = math.nan
+        for key in extras[label]:
+            total[f"{label} {key}"] = sum(r[key] for r in members)
+    lines.append(total)
     if len(labels) > 1:
-        total["change"] = total[f"{labels[-1]} buffers"] - total[f"{labels[0]} buffers"]
-    return lines + [total]
+        first, last = labels[0], labels[-1]
+        for line in lines:
+            line["change"] = line[f"{last} buffers"] - line[f"{first} buffers"]
+            if f"{first} area_um2" in line and f"{last} area_um2" in line:
+                line["change area_um2"] = line[f"{last} area_um2"] - line[f"{first} area_um2"]
+    return lines
 
 
-def text_table(lines, labels):
-    head = ["class"] + [f"{l} buf" for l in labels] + [f"{l} x,y um" for l in labels]
+def text_table(lines, labels, first="class"):
+    areas = [l for l in labels if f"{l} area_um2" in lines[0]]
+    powers = [l for l in labels if f"{l} total_mw" in lines[0]]
+    head = [first] + [f"{l} buf" for l in labels] + [f"{l} um2" for l in areas]
+    head += [f"{l} mW" for l in powers] + [f"{l} x,y um" for l in labels]
     if len(labels) > 1:
         head.append("change")
+        if "change area_um2" in lines[0]:
+            head.append("um2 change")
     body = []
     for line in lines:
         row = [line["class"]] + [str(line[f"{l} buffers"]) for l in labels]
+        row += [f"{line[f'{l} area_um2']:.2f}" for l in areas]
+        row += [f"{line[f'{l} total_mw']:.3f}" for l in powers]
         row += [("" if math.isnan(line[f"{l} x_um"]) else f"{line[f'{l} x_um']:.0f},{line[f'{l} y_um']:.0f}")
                 for l in labels]
         if len(labels) > 1:
             row.append(f"{line['change']:+d}")
+            if "change area_um2" in line:
+                row.append(f"{line['change area_um2']:+.2f}")
         body.append(row)
     widths = [max(len(r[i]) for r in [head] + body) for i in range(len(head))]
     rule = "  ".join("=" * w for w in widths)
@@ -757,14 +881,16 @@ def text_table(lines, labels):
 def write_report(out, results):
     labels = [label for label, _, _, _ in results]
     sinks = comparison(results, "sink_class")
+    links = comparison(results, "sink_class", SCAN_LINKS, "scan link", "all scan links")
     drivers = comparison(results, "driver_class")
+    masters = comparison(results, "cell", group="master")
     staged = any(row["stage"] for _, _, rows, _ in results for row in rows)
     stages = comparison(results, "stage") if staged else []
     with open(os.path.join(out, "census.csv"), "w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=list(sinks[0]))
         writer.writeheader()
-        for line in sinks + drivers + stages:
-            writer.writerow({k: number(v) for k, v in line.items()})
+        for line in sinks + links + drivers + masters + stages:
+            writer.writerow({k: number(v, k) for k, v in line.items()})
 
     report = []
     for label, path, rows, prefixes in results:
@@ -777,12 +903,29 @@ def write_report(out, results):
         chains = len({r["chain_start"] for r in rows})
         report.append(f"  hold buffers {len(rows)} in {chains} chains, "
                       f"depth {', '.join(f'{d}: {n}' for d, n in sorted(depths.items()))}")
+        sums = {key: sum(r[key] for r in rows) for key in costs(rows)}
+        if "area_um2" in sums:
+            report.append(f"  hold buffers' area {sums['area_um2']:.2f} um2")
+        if "total_mw" in sums:
+            report.append(f"  hold buffers' power {sums['total_mw']:.3f} mW: internal {sums['internal_mw']:.3f}, "
+                          f"switching {sums['switching_mw']:.3f}, leakage {sums['leakage_mw']:.4f}")
         report.append("")
     report.append("Hold buffers by the sink their chain feeds")
     report += text_table(sinks, labels)
     report.append("")
+    report.append("Hold buffers on scan links, by the clock gates of the two flops")
+    report += text_table(links, labels)
+    mixed = [(label, sum(1 for r in rows if r["sink_class"].startswith("mixed") and "scan link" in r["sink_class"]))
+             for label, _, rows, _ in results]
+    if any(count for _, count in mixed):
+        report.append("Mixed chains that feed a scan link beside other sinks are left out: "
+                      + ", ".join(f"{label} {count}" for label, count in mixed))
+    report.append("")
     report.append("Hold buffers by the cell that drives their chain")
     report += text_table(drivers, labels)
+    report.append("")
+    report.append("Hold buffers by master")
+    report += text_table(masters, labels, "master")
     if stages:
         report.append("")
         report.append("Hold buffers by the stage that inserted them")
@@ -797,25 +940,55 @@ def write_report(out, results):
 # Main
 # ------------------------------------------------------------------------------
 
+def by_label(items, labels, option):
+    found = {}
+    for item in items:
+        label, _, path = item.rpartition("=")
+        if not label:
+            if len(labels) != 1:
+                raise CensusError(f"{option} {item}: give LABEL=FILE with more than one layout")
+            label = labels[0]
+        if label not in labels:
+            raise CensusError(f"{option} {item}: no layout labelled {label}")
+        if label in found:
+            raise CensusError(f"{option}: {label} given twice")
+        found[label] = path
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Counts repair buffers by name prefix and sorts hold buffers by the path they sit on.")
+        description="Counts repair buffers by name prefix and sorts hold buffers by the path they sit on, "
+                    "with their area and power.")
     parser.add_argument("layouts", nargs="+", metavar="LABEL=FILE",
                         help="DEF (or netlist with --verilog), .gz allowed; the first is the reference")
     parser.add_argument("--verilog", action="store_true", help="the files are netlists, not DEF")
-    parser.add_argument("--lef", action="append", default=[], help="LEF for pin directions")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF for pin directions and cell areas; every master of a layout needs a SIZE")
+    parser.add_argument("--power-table", action="append", default=[], metavar="[LABEL=]TSV",
+                        help="sign-off power by instance (power/instances.tsv); every hold buffer needs a row")
+    parser.add_argument("--netlist", action="append", default=[], metavar="[LABEL=]FILE",
+                        help="netlist of a DEF layout, which must hold the same hold buffers, masters and classes")
     parser.add_argument("--hold-prefix", default="hold")
     parser.add_argument("--stage", action="append", default=[], metavar="LABEL:STAGE=DEF",
                         help="earlier DEF of one layout; a hold buffer counts in the first stage whose DEF holds it, else in \"last\"")
     parser.add_argument("--out", default=".", help="folder for the CSV files and census.txt")
     args = parser.parse_args()
 
-    os.makedirs(args.out, exist_ok=True)
-    directions = read_lef(args.lef) if args.lef else None
-    results = []
+    layouts = []
     for item in args.layouts:
         label, _, path = item.rpartition("=")
-        label = label or os.path.splitext(os.path.basename(path))[0]
+        layouts.append((label or os.path.splitext(os.path.basename(path))[0], path))
+    labels = [label for label, _ in layouts]
+    power_paths = by_label(args.power_table, labels, "--power-table")
+    netlists = by_label(args.netlist, labels, "--netlist")
+    if netlists and args.verilog:
+        raise CensusError("--netlist goes with DEF layouts")
+
+    os.makedirs(args.out, exist_ok=True)
+    directions, sizes = read_lef(args.lef) if args.lef else (None, None)
+    results = []
+    for label, path in layouts:
         if not os.path.isfile(path):
             raise CensusError(f"{path}: no such file")
         layout = Layout(label)
@@ -826,6 +999,8 @@ def main():
         unknown = sorted(set(layout.pins) - set(layout.cells))
         if unknown:
             raise CensusError(f"{path}: {len(unknown)} instances on nets are missing from the components, {unknown[0]} first")
+        if sizes is not None:
+            check_sizes(layout, sizes, args.lef)
         layout.finish()
         stages = []
         for stage in args.stage:
@@ -838,6 +1013,16 @@ def main():
         rows = census(layout, args.hold_prefix, stages)
         if not rows:
             raise CensusError(f"{path}: no instance named {args.hold_prefix}<number>")
+        power = read_power(power_paths[label]) if label in power_paths else None
+        add_costs(rows, sizes, power, power_paths.get(label))
+        if label in netlists:
+            if not os.path.isfile(netlists[label]):
+                raise CensusError(f"{netlists[label]}: no such file")
+            netlist = Layout(label)
+            netlist.lef_pins = directions
+            read_verilog(netlists[label], netlist)
+            netlist.finish()
+            check_netlist(rows, netlists[label], census(netlist, args.hold_prefix, []))
         results.append((label, path, rows, prefix_table(layout)))
         print(f"{label}: {len(layout.cells)} instances, {len(layout.nets)} nets, "
               f"{len(rows)} hold buffers", file=sys.stderr)
