@@ -108,6 +108,9 @@ export LPD_SDC_FILE            = $(SYNTH_SDC)
 # aim ended at +18.8 ps after routing).
 export SETUP_SLACK_MARGIN      = 40
 export HOLD_SLACK_MARGIN       = 10
+# Hold repair alone may use the kit's delay cells (flow/repair.tcl)
+export LPD_HOLD_CELLS          = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                                 HB4xp67_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -5,6 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco.odb 6_0_eco.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] repair.tcl]
 
 set block [ord::get_db_block]
 
@@ -35,7 +36,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+lpd_repair_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Only new and resized cells move in legalization
 set held {}

@@ -114,7 +114,7 @@ check-floorplan: place
 # Wall time and peak memory of a whole stage, beside its logs
 STAGE_CLOCK    = env time -o $(FLOW_LOGS)/$@.time -f '$@: elapsed %e s, peak memory %M KB'
 
-CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl tools/pnr.mk
+CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/repair.tcl flow/stage_report.tcl tools/pnr.mk
 
 # A latency left on a clock pin after the tree would time its registers as
 # ideal in every later stage.
@@ -130,7 +130,7 @@ cts: place
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_INPUTS   = flow/route.tcl flow/grt_end.tcl flow/route_end.tcl flow/stage_report.tcl
+ROUTE_INPUTS   = flow/route.tcl flow/repair.tcl flow/grt_end.tcl flow/route_end.tcl flow/stage_report.tcl
 
 route: cts
 	$(call stage_changed,route,cts,$(ROUTE_INPUTS))
@@ -178,7 +178,7 @@ WITHDRAWN_CHECK_FILES += $(BASE_DIR)/$(TOP).def $(BASE_DIR)/$(TOP).gds
 
 # Hold repair on the routed database as its own flow variant. Its final
 # report and GDS then replace the views in BASE_DIR.
-ECO_INPUTS     = flow/eco.tcl $(FINAL_INPUTS)
+ECO_INPUTS     = flow/eco.tcl flow/repair.tcl $(FINAL_INPUTS)
 ECO_RESULTS    = $(FLOW_BUILD)/results/asap7/$(TOP)/eco
 ECO_REPORTS    = $(FLOW_BUILD)/reports/asap7/$(TOP)/eco
 ECO_LOGS       = $(FLOW_BUILD)/logs/asap7/$(TOP)/eco

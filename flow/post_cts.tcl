@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 set block [ord::get_db_block]
 

@@ -49,3 +49,10 @@ foreach rectangle $rectangles {
   set_global_routing_region_adjustment $region -layer M7 -adjustment 0.25
   utl::info FLW 970 [format "Reserve on M6 and M7 over rows %.3f %.3f %.3f %.3f" {*}$region]
 }
+
+# ------------------------------------------------------------------------------
+# Repair after global routing
+# ------------------------------------------------------------------------------
+
+# Setup and hold are repaired apart, hold with the hold cells freed
+source [file join [file dirname [info script]] repair.tcl]
