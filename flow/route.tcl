@@ -45,7 +45,15 @@ dict for {span heights} $spans {
 
 foreach rectangle $rectangles {
   set region [lmap value $rectangle { expr { $value / double($dbu) } }]
-  set_global_routing_region_adjustment $region -layer M6 -adjustment 0.25
+  # M6 crosses the pin channels at the full capacity that it has over the
+  # macros on either side: with a quarter held back there, the lane words
+  # that cross the array on M6 overflowed the channels' edges (runs R27,
+  # R29; with the reserve moved one gcell into the channels, the edges
+  # moved with it).
+  set width [expr { [lindex $region 2] - [lindex $region 0] }]
+  if { $width >= $::env(LPD_PIN_CHANNEL) } {
+    set_global_routing_region_adjustment $region -layer M6 -adjustment 0.25
+  }
   set_global_routing_region_adjustment $region -layer M7 -adjustment 0.25
   utl::info FLW 970 [format "Reserve on M6 and M7 over rows %.3f %.3f %.3f %.3f" {*}$region]
 }
