@@ -2,7 +2,7 @@
 # census.mk -- hold buffers by class, with area and power
 # ==============================================================================
 
-.PHONY: hold-census check-census-selftest
+.PHONY: hold-census check-census-selftest register-offsets
 
 BUFFER_CENSUS   = $${PYTHON_EXE:-python3} scripts/buffer_census.py
 CENSUS_LEFS    ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -68,3 +68,26 @@ check-census-selftest:
 	  $$good --power-table $$cases/census_power_garbled.tsv && \
 	check 2 "FAIL: .*census_swapped.v: hold2 has cell 'BUFx2_ASAP7_75t_L'" \
 	  --netlist $$cases/census_swapped.v --lef $$cases/census_cells.lef
+
+# ------------------------------------------------------------------------------
+# Register groups' clock against the port reference
+# ------------------------------------------------------------------------------
+
+# Each corner in a session of its own, on sign-off's extraction of the final
+# layout (after make signoff). The fill link, F1 and W1 groups by default.
+OFFSETS_GROUPS  ?= ^u_fill\.|g_f1\[|\.w1_
+OFFSETS_SPEF    ?= $(BUILD)/signoff/$(TOP)_1g25/parasitics
+OFFSETS_OUT     ?= $(BUILD)/register-offsets
+OFFSETS_CORNERS  = fast:FF slow:SS typ:TT
+
+register-offsets:
+	mkdir -p $(OFFSETS_OUT)
+	@for item in $(OFFSETS_CORNERS); do corner=$${item%%:*}; spef=$${item##*:}; \
+	  test -s $(OFFSETS_SPEF)/$$spef.spef || { echo "register-offsets: no $(OFFSETS_SPEF)/$$spef.spef"; exit 1; }; \
+	  $(PNR) CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS_TYPICAL)' \
+	    OFFSETS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb OFFSETS_SPEF=$(abspath $(OFFSETS_SPEF))/$$spef.spef \
+	    OFFSETS_SDC=$(abspath $(SYNTH_SDC)) OFFSETS_GROUPS='$(OFFSETS_GROUPS)' \
+	    OFFSETS_OUT=$(abspath $(OFFSETS_OUT))/$$spef.txt RUN_LOG_NAME_STEM=offsets_$$corner \
+	    run RUN_SCRIPT=$(abspath scripts/register_offsets.tcl) > $(OFFSETS_OUT)/$$spef.log 2>&1 || \
+	    { tail -5 $(OFFSETS_OUT)/$$spef.log; exit 1; }; \
+	  cat $(OFFSETS_OUT)/$$spef.txt; done
