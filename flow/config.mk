@@ -134,7 +134,9 @@ export POST_FINAL_REPORT_TCL   = $(FLOW_SOURCE)/final.tcl
 # ------------------------------------------------------------------------------
 
 # The closing ECO repairs setup on extracted wires to the specification's
-# 30 ps with a small guard, then hold with the 10 ps of the earlier repairs.
-# Sign-off read the routed fill-port hold 1.2 ps worse than the flow did.
+# 30 ps with a small guard, then hold to the 10 ps of the earlier repairs
+# with 1 ps more, since it pads only the ends under it. Sign-off read the
+# routed fill-port hold 1.2 ps worse than the flow did (release 1.4) and
+# 0.2 ps worse (release 2.0).
 export ECO_SETUP_MARGIN        = 35
-export ECO_HOLD_MARGIN         = 10
+export ECO_HOLD_MARGIN         = 11

@@ -20,6 +20,12 @@ foreach scene {slow fast} {
   read_spef -corner $scene $spef
 }
 
+# The tree builder takes SLVT for most clock gates, for their drive alone:
+# every enable keeps over 100 ps of setup at SS as LVT (run R31). The gates
+# go back to LVT before the constraints are read, so that the port budgets
+# count from the tree as it stays.
+source [file join [file dirname [info script]] clock_gate_vt.tcl]
+
 # Port budgets against the registers' mean arrival on the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(LPD_SDC_FILE)
@@ -36,7 +42,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-lpd_repair_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+# The router's own hold options come from tools/pnr.mk (PNR_ECO_HOLD_ARGS):
+# ends that meet the margin get no more padding there. Release 2.0's ECO
+# added 1,473 buffers for 8 ends under the margin.
+lpd_repair_hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  {*}$::env(PNR_ECO_HOLD_ARGS)
 
 # Only new and resized cells move in legalization
 set held {}

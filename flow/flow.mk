@@ -178,7 +178,7 @@ WITHDRAWN_CHECK_FILES += $(BASE_DIR)/$(TOP).def $(BASE_DIR)/$(TOP).gds
 
 # Hold repair on the routed database as its own flow variant. Its final
 # report and GDS then replace the views in BASE_DIR.
-ECO_INPUTS     = flow/eco.tcl flow/repair.tcl $(FINAL_INPUTS)
+ECO_INPUTS     = flow/eco.tcl flow/repair.tcl flow/clock_gate_vt.tcl $(FINAL_INPUTS)
 ECO_RESULTS    = $(FLOW_BUILD)/results/asap7/$(TOP)/eco
 ECO_REPORTS    = $(FLOW_BUILD)/reports/asap7/$(TOP)/eco
 ECO_LOGS       = $(FLOW_BUILD)/logs/asap7/$(TOP)/eco
