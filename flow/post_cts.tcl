@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_cts.tcl -- trunk rule, port budgets and repair
+# post_cts.tcl -- trunk rule, scan order, port budgets and repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
@@ -47,6 +47,10 @@ utl::info FLW 954 "Clock trunk rule on [llength $trunk] nets"
 # registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(LPD_SDC_FILE)
+estimate_parasitics -placement
+
+# Scan chains in clock leaf order, before hold repair sees their links
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # Setup and hold repair

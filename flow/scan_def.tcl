@@ -143,11 +143,11 @@ if { [array size on_chain] != $scan_flops } {
 }
 
 # ------------------------------------------------------------------------------
-# Cross-check with the stitch report
+# Cross-check with the chain report
 # ------------------------------------------------------------------------------
 
 set stream [open $report r]
-set rows [split [string trim [read $stream]] "\n"]
+set rows [lsearch -all -inline -not -regexp [split [string trim [read $stream]] "\n"] {^#}]
 close $stream
 if { ![regexp {^chain\s+length\s+first\s+last$} [lindex $rows 0]] } {
   lappend problems "$report has no header row"

@@ -255,10 +255,11 @@ if { $longest - $shortest > 1 } {
 # Flow's chain report
 # ------------------------------------------------------------------------------
 
-# Rows give chain, length, first flop and last flop, with DEF escapes.
+# Rows below the comment lines give chain, length, first flop and last flop,
+# with DEF escapes.
 if { $report ne "" } {
   set channel [open $report r]
-  set rows [split [string trim [read $channel]] "\n"]
+  set rows [lsearch -all -inline -not -regexp [split [string trim [read $channel]] "\n"] {^#}]
   close $channel
   if { ![regexp {^chain\s+length\s+first\s+last$} [lindex $rows 0]] } {
     lappend problems "$report has no header row"
