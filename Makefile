@@ -12,12 +12,14 @@ all: views
 
 # The 1.25 GHz grade: the RTL of the tree, closed at 800 ps on release
 # 1.4's outline, pins and macros. Its final layout is the routed database
-# after the closing ECO (flow/flow.mk).
+# after the closing ECO (flow/flow.mk) and the leakage recovery's threshold
+# swap (flow/leakage.mk).
 
 # Tool-specific recipes and flow stages
 include tools/tools.mk
 include tools/pnr.mk
 include flow/flow.mk
+include flow/leakage.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
@@ -38,7 +40,7 @@ SIGNOFF_ARGS  ?=
 PENDING        = signoff/pending
 # The hold ECO stage stops by itself on a router violation of its own.
 FLOW_SUMMARIES = $(FLOW_REPORTS)/5_1_grt_summary.rpt $(FLOW_REPORTS)/5_route_summary.rpt \
-                 $(ECO_REPORTS)/6_final_summary.rpt
+                 $(ECO_REPORTS)/6_final_summary.rpt $(LEAKAGE_REPORTS)/6_final_summary.rpt
 
 # The routed netlist's cones are rebuilt by repair, so its proof takes the
 # synthesis register map alone as a hint (tools/README.rst, section 4).
@@ -56,13 +58,14 @@ ci-function:
 ci-sources:
 	tclsh tests/cases/gen_corpus.tcl -check $(BUILD)/corpus-check
 	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest check-spares-selftest \
-	  check-census-selftest
+	  check-census-selftest check-same-layout-selftest
 
-# Full-size flow through detailed routing and the closing ECO, its checks,
-# early sign-off on the placed layout and equivalence of the final netlist
+# Full-size flow through detailed routing, the closing ECO and the leakage
+# recovery, its checks, early sign-off on the placed layout and equivalence
+# of the final netlist
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) eco
+	$(MAKE) leakage
 	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss check-spares
 	$(SIGNOFF_LEVEL) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
 	$(FINAL_EQUIV)

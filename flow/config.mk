@@ -140,3 +140,18 @@ export POST_FINAL_REPORT_TCL   = $(FLOW_SOURCE)/final.tcl
 # 0.2 ps worse (release 2.0).
 export ECO_SETUP_MARGIN        = 35
 export ECO_HOLD_MARGIN         = 11
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+
+# The threshold swap after the closing ECO keeps 35 ps of setup at the slow
+# corner (the specification's 30 ps margin and the ECO's 5 ps guard) and the
+# 10 ps of hold at the fast one, each under sign-off's extraction and the
+# flow's. The decode fix's joins and term inputs may lose at most
+# LEAKAGE_FIX_TOLERANCE ps, which leaves room only for the load change of
+# swapped cells beside their cones.
+export LEAKAGE_SETUP_FLOOR     = 35
+export LEAKAGE_HOLD_FLOOR      = 10
+export LEAKAGE_FIX_TOLERANCE   = 0.5
+export LEAKAGE_CHUNK           = 256

@@ -145,9 +145,10 @@ route: cts
 FINAL_INPUTS   = flow/final.tcl flow/routed_image.tcl flow/stage_report.tcl
 
 # The routed database after the closing ECO (setup and hold repair on the
-# routed layout) is published in FINAL_DIR.
+# routed layout) is published in BASE_DIR. The final layout, FINAL_DIR, is
+# the leakage recovery's, which starts from it (flow/leakage.mk).
 BASE_DIR       = $(FLOW_BUILD)/final
-FINAL_DIR      = $(BASE_DIR)
+FINAL_DIR      = $(LEAKAGE_DIR)
 
 # Copies one variant's final views into a folder and draws the picture.
 # The merged GDS leaves fakeram_256x64 empty, because the kit ships no
@@ -214,21 +215,21 @@ VIEWS_SETTINGS     = NUM_CORES=$(VIEWS_THREADS) VIEWS_DIR=$(abspath $(VIEWS_DIR)
                      VIEWS_ODB=$(abspath $(FINAL_DIR))/$(TOP).odb \
                      VIEWS_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
                      VIEWS_MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc
-VIEWS_SCRIPT       = $(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
+VIEWS_SCRIPT       = $(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl)
 
 # Each corner's model is written in a session of its own. With several
 # corners loaded, the fast model takes the slow clock-to-output. The grade
 # keeps release 1.4's outline, pins and blockages, so its abstract must equal
-# release 1.4's LEF but for blockages on the SLVT implant layers, which no
-# router reads.
+# release 1.4's LEF but for blockages on the SLVT and RVT implant layers,
+# which no router reads.
 RELEASE_LEF_SHA   ?= 3ef9bf2408855e89
 
-views: eco
+views: leakage
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK) && mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_abstract VIEWS_STEP=abstract
-	@sha=$$(awk '/^ *LAYER SLVT[NP] ;/ { skip = 1; next } skip && /^ *RECT/ { next } { skip = 0; print }' \
+	@sha=$$(awk '/^ *LAYER (SLVT|RVT)[NP] ;/ { skip = 1; next } skip && /^ *RECT/ { next } { skip = 0; print }' \
 	  $(VIEWS_DIR)/$(TOP).lef | sha256sum | cut -c1-16); \
-	echo "views: abstract without SLVT implant blockages, sha256 $$sha"; \
+	echo "views: abstract without SLVT and RVT implant blockages, sha256 $$sha"; \
 	test "$$sha" = "$(RELEASE_LEF_SHA)" || { echo "views: abstract differs from release 1.4's $(RELEASE_LEF_SHA)"; exit 1; }
 	for mode in func shift; do \
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$mode VIEWS_STEP=constraints VIEWS_MODE=$$mode \
@@ -238,7 +239,7 @@ views: eco
 	  $(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner VIEWS_STEP=model VIEWS_CORNER=$$corner \
 	    VIEWS_TYPICAL_MACRO_LIBS='$(MEMORY_LIBS_TYPICAL)' || exit 1; \
 	done
-	$(PNR) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
+	$(PNR) $(FINAL_VT) $(VIEWS_SETTINGS) run RUN_SCRIPT=$(abspath flow/scan_def.tcl) RUN_LOG_NAME_STEM=views_scan \
 	  VIEWS_SCAN_DEF=$(abspath $(VIEWS_DIR))/$(TOP)_scan.def VIEWS_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 	for view in odb def gds v spef; do cp $(FINAL_DIR)/$(TOP).$$view $(VIEWS_DIR)/ || exit 1; done
 	tclsh scripts/memory_list.tcl $(MEMORY_LIST_ARGS) -o $(VIEWS_DIR)/memory_list.mk
@@ -247,7 +248,7 @@ views: eco
 
 # Every part runs, so that one report lists all failing views.
 VIEWS_CHECK_PARTS  = abstract netlist func shift scan
-VIEWS_CHECK        = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
+VIEWS_CHECK        = $(VIEWER) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/check_views.tcl) \
                      CHECK_VIEWS_DIR=$(abspath $(VIEWS_DIR)) CHECK_WORK=$(abspath $(VIEWS_WORK))/check \
                      CHECK_MEMORY_LIST=$(abspath $(MEMORY_LIST)) CHECK_SCAN_REPORT=$(abspath $(VIEWS_SCAN_REPORT))
 
@@ -267,7 +268,7 @@ PORT_ARCS          = PORT_ARCS_VIEWS=$(abspath $(VIEWS_DIR)) PORT_ARCS_WORK=$(ab
 
 port-arcs:
 	for step in model layout; do \
-	  $(VIEWER) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
+	  $(VIEWER) $(FINAL_VT) $(PORT_ARCS) run RUN_SCRIPT=$(abspath scripts/port_arcs.tcl) \
 	    RUN_LOG_NAME_STEM=port_arcs_$$step PORT_ARCS_STEP=$$step || exit 1; \
 	done
 	DESIGN_NAME=$(TOP) PORT_ARCS_STEP=table $(PORT_ARCS) PORT_ARCS_DOC=$(PORT_ARCS_DOC) \

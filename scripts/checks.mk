@@ -52,7 +52,7 @@ CLOCK_CHECKS := func-slow func-typical func-fast shift-slow shift-fast
 clock-check: $(addprefix clock-check-,$(CLOCK_CHECKS))
 
 clock-check-%:
-	$(PNR) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
+	$(PNR) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) \
 	  RUN_LOG_NAME_STEM=check_clock_tree_$* \
 	  CHECK_DEF=$(abspath $(FINAL_DIR))/$(TOP).def CHECK_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
 	  CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
@@ -83,7 +83,7 @@ PATHS_DEF  ?= $(FINAL_DIR)/$(TOP).def
 PATHS_SPEF ?= $(FINAL_DIR)/$(TOP).spef
 
 read-paths:
-	$(PNR) run RUN_SCRIPT=$(abspath scripts/read_paths.tcl) RUN_LOG_NAME_STEM=read_paths \
+	$(PNR) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/read_paths.tcl) RUN_LOG_NAME_STEM=read_paths \
 	  PATHS_DEF=$(abspath $(PATHS_DEF)) PATHS_SPEF=$(abspath $(PATHS_SPEF)) \
 	  PATHS_SDC=$(abspath constraints/func.sdc)
 
@@ -93,7 +93,7 @@ read-paths:
 
 .PHONY: path-classes-placed path-classes-routed
 
-PATH_CLASSES = $(PNR) run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
+PATH_CLASSES = $(PNR) $(FINAL_VT) run RUN_SCRIPT=$(abspath scripts/path_classes.tcl) \
                PATHS_SDC=$(abspath constraints/func.sdc) PATHS_MARGIN=30
 
 path-classes-placed:

@@ -2,7 +2,7 @@
 # decode_fix.mk -- spare fit of the 0F 0E decode fix
 # ==============================================================================
 
-.PHONY: decode-fix-place decode-fix-final
+.PHONY: decode-fix-place decode-fix-final decode-fix-nets
 
 FIX_FLOW_RESULTS ?= $(FLOW_RESULTS)
 FIX_FINAL_DIR    ?= $(FINAL_DIR)
@@ -22,15 +22,15 @@ FIX_FIT_SOLVER   ?= $(firstword $(shell command -v scip) /opt/or-tools/bin/scip)
 # Cell views
 # ------------------------------------------------------------------------------
 
-# Both threshold voltages of the layout, since timing repair swaps cells to
-# SLVT. The cost script needs cell functions and sizes only.
-FIX_VT            = ASAP7_USE_VT='LVT SLVT'
+# Every flavour of the final layout: timing repair swaps cells to SLVT and
+# the leakage recovery to LVT and RVT. The cost script needs cell functions
+# and sizes only.
+FIX_VT            = $(FINAL_VT)
 FIX_KIT           = $(FLOW_HOME)/platforms/asap7
-FIX_LIBERTY      ?= $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+FIX_LIBERTY      ?= $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
                       $(wildcard $(FIX_KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                     $(MEMORY_LIBS_SLOW)
-FIX_LEFS         ?= $(FIX_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                    $(FIX_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
+FIX_LEFS         ?= $(foreach tag,L SL R,$(FIX_KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MEMORY_LEFS)
 
 # ------------------------------------------------------------------------------
 # Steps
@@ -84,3 +84,16 @@ decode-fix-final: FIX_DIR ?= $(BUILD)/decode-fix/final
 decode-fix-final:
 	mkdir -p $(FIX_DIR) && rm -f $(FIX_OUTPUTS)
 	$(call decode_fix,$(FIX_FINAL_DIR)/$(TOP).def,$(FIX_FINAL_DIR)/$(TOP).v,$(FIX_FINAL_TIMING))
+
+# ------------------------------------------------------------------------------
+# Joins and term inputs alone
+# ------------------------------------------------------------------------------
+
+# The nets pass on a routed layout, whose rows the leakage recovery holds
+# (flow/leakage.mk). A start byte without a proved join has no rows, and the
+# fit on the final layout reports it.
+decode-fix-nets: FIX_DIR ?= $(BUILD)/decode-fix/nets
+decode-fix-nets:
+	mkdir -p $(FIX_DIR) && rm -f $(FIX_OUTPUTS)
+	$(FIX_COST) --def $(FIX_FINAL_DIR)/$(TOP).def --netlist $(FIX_FINAL_DIR)/$(TOP).v || test $$? -eq 1
+	@test -s $(FIX_NETS) || { echo "decode-fix-nets: no $(FIX_NETS)"; exit 1; }

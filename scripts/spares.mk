@@ -9,8 +9,8 @@ SPARE_DEF      ?= $(FINAL_DIR)/$(TOP).def
 SPARE_PLAN     ?= $(FLOW_RESULTS)/spare_plan.csv
 SPARE_REGIONS  ?= $(FLOW_RESULTS)/spare_regions.csv
 SPARE_LIST     ?= $(BUILD)/spare_list.csv
-SPARE_LEFS     ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
+SPARE_LEFS     ?= $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(MEMORY_LEFS)
 
 # ------------------------------------------------------------------------------
 # Spare clusters against their plan

@@ -8,8 +8,11 @@
 include = ["signoff/lpd.limits.toml", "signoff/lpd.bumps.toml"]
 design  = "design.json"
 
+# The final layout is the leakage recovery's threshold swap of the closing
+# ECO's routed database (base).
 [vars]
-final  = "build/flow/final"
+base   = "build/flow/final"
+final  = "build/flow/leakage/final"
 synth  = "build/synth"
 period = "800"
 
@@ -17,6 +20,15 @@ period = "800"
 synth = "$synth/lpd.v"
 def   = "$final/lpd.def"
 gds   = "$final/lpd.gds"
+
+# Only cells' flavours change: ports, pins, outline, placement, the clock
+# tree, the logic and every metal and via layer are the base's.
+[frozen]
+start  = "$base/lpd.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6",
+          "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a threshold swap on the routed database after the closing ECO"
 
 # Modes
 
