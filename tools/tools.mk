@@ -90,11 +90,12 @@ EQUIV_HINT         ?= stages
 # RTL registers that spare flops hold in a metal-only ECO's netlist
 EQUIV_REGISTER_MAP ?=
 
-# The final netlist holds SLVT cells beside the LVT ones where timing
-# repair swapped them, so the checker reads both flavours, with the macro
-# views last as in synthesis.
+# The final netlist holds SLVT cells where timing repair swapped them and
+# RVT cells where the leakage recovery did, so the checker reads all three
+# flavours, with the macro views last as in synthesis.
 EQUIV_LIBS    := $(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS)) \
                  $(subst _LVT_,_SLVT_,$(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS))) \
+                 $(subst _LVT_,_RVT_,$(filter-out $(MEMORY_LIBS_SLOW),$(SYNTH_LIBS))) \
                  $(MEMORY_LIBS_SLOW)
 
 equiv:
