@@ -78,4 +78,4 @@ max    = 0.800
 
 [[goal]]
 figure = "power_mw"
-max    = 64.0
+max    = 60.0
