@@ -134,12 +134,14 @@ export POST_FINAL_REPORT_TCL   = $(FLOW_SOURCE)/final.tcl
 # ------------------------------------------------------------------------------
 
 # The closing ECO repairs setup on extracted wires to the specification's
-# 30 ps with a small guard, then hold to the 10 ps of the earlier repairs
-# with 1 ps more, since it pads only the ends under it. Sign-off read the
-# routed fill-port hold 1.2 ps worse than the flow did (release 1.4) and
-# 0.2 ps worse (release 2.0).
-export ECO_SETUP_MARGIN        = 35
-export ECO_HOLD_MARGIN         = 11
+# 30 ps with a guard, then hold to the 10 ps of the earlier repairs with a
+# guard, since it pads only the ends under its margin. The guards cover the
+# new wires of the cells that it adds, which it times only by estimate, and
+# sign-off's extraction: aimed at 35 and 11 ps, the ECO ended at +34.1 and
+# +10.3 ps by the flow's extraction and +39.5 and +9.0 ps by sign-off's
+# (run R33's first start), under the leakage stage's floors.
+export ECO_SETUP_MARGIN        = 37
+export ECO_HOLD_MARGIN         = 13
 
 # ------------------------------------------------------------------------------
 # Leakage recovery
@@ -155,3 +157,6 @@ export LEAKAGE_SETUP_FLOOR     = 35
 export LEAKAGE_HOLD_FLOOR      = 10
 export LEAKAGE_FIX_TOLERANCE   = 0.5
 export LEAKAGE_CHUNK           = 256
+# Port paths keep their cells, but for scan_enable's, which are timed from
+# the clock edge with most of the period to spare (flow.sdc).
+export LEAKAGE_FREE_PORTS      = scan_enable

@@ -11,8 +11,8 @@ LEAKAGE_DIR      = $(FLOW_BUILD)/leakage/final
 LEAKAGE_RESULTS  = $(FLOW_BUILD)/results/asap7/$(TOP)/leakage
 LEAKAGE_REPORTS  = $(FLOW_BUILD)/reports/asap7/$(TOP)/leakage
 LEAKAGE_LOGS     = $(FLOW_BUILD)/logs/asap7/$(TOP)/leakage
-LEAKAGE_INPUTS   = flow/leakage.tcl flow/leakage.mk scripts/same_layout.tcl scripts/leakage_ss.py \
-                   scripts/decode_fix_cost.py $(FINAL_INPUTS)
+LEAKAGE_INPUTS   = flow/leakage.tcl flow/leakage_check.tcl flow/leakage.mk scripts/same_layout.tcl \
+                   scripts/leakage_ss.py scripts/decode_fix_cost.py $(FINAL_INPUTS)
 
 # The swap adds RVT to the flow's LVT and SLVT. Every step that reads the
 # final layout loads all three flavours: report, GDS, picture, views,
@@ -46,8 +46,10 @@ LEAKAGE_SETTINGS = LEAKAGE_SPEF_SLOW=$(abspath $(LEAKAGE_PARASITICS))/SS.spef \
 # Stage
 # ------------------------------------------------------------------------------
 
-# The swap moves no cell and changes no wire: the DEF must equal the base's
-# but for masters, and the flow's new extraction the base's SPEF.
+# The floors are judged again as the flow's final report and sign-off time
+# the result (flow/leakage_check.tcl). The swap moves no cell and changes no
+# wire: the DEF must equal the base's but for masters, and the flow's new
+# extraction the base's SPEF.
 leakage: eco
 	$(call stage_changed,leakage,eco,$(LEAKAGE_INPUTS))
 	@if $(STAGE_TODO); then \
@@ -68,6 +70,12 @@ leakage: eco
 	  $(LEAKAGE_FLOW) do-6_report && \
 	  $(ORFS) FLOW_VARIANT=leakage $(FINAL_VT) do-gds && \
 	  $(call publish_final,$(LEAKAGE_RESULTS),leakage,$(LEAKAGE_DIR),$(FINAL_VT)) && \
+	  for check in summary slow fast; do \
+	    $(LEAKAGE_FLOW) $(LEAKAGE_SETTINGS) run RUN_SCRIPT=$(abspath flow/leakage_check.tcl) \
+	      RUN_LOG_NAME_STEM=6_check_$$check LEAKAGE_CHECK=$$check \
+	      LEAKAGE_CHECK_ODB=$(abspath $(LEAKAGE_DIR))/$(TOP).odb \
+	      LEAKAGE_CHECK_SDC=$(abspath constraints/func.sdc) || exit 1; \
+	  done && \
 	  tclsh scripts/same_layout.tcl $(BASE_DIR)/$(TOP).def $(LEAKAGE_DIR)/$(TOP).def && \
 	  tclsh scripts/same_layout.tcl $(BASE_DIR)/$(TOP).spef $(LEAKAGE_DIR)/$(TOP).spef && \
 	  $(LEAKAGE_SS) --def $(BASE_DIR)/$(TOP).def --report $(LEAKAGE_REPORTS)/leakage_ss_before.rpt > /dev/null && \

@@ -16,6 +16,7 @@ set setup_floor   [setting LEAKAGE_SETUP_FLOOR]
 set hold_floor    [setting LEAKAGE_HOLD_FLOOR]
 set fix_tolerance [setting LEAKAGE_FIX_TOLERANCE]
 set chunk         [setting LEAKAGE_CHUNK]
+set free_ports    [setting LEAKAGE_FREE_PORTS]
 set reports       $::env(REPORTS_DIR)
 
 foreach name {LEAKAGE_SPEF_SLOW LEAKAGE_SPEF_FAST LEAKAGE_SPEF_FLOW LEAKAGE_MASTERS LEAKAGE_FIX_NETS
@@ -185,6 +186,60 @@ while { [llength $todo] > 0 } {
 }
 
 # ------------------------------------------------------------------------------
+# Port paths
+# ------------------------------------------------------------------------------
+
+# The port budgets count from a register clock pin near the mean arrival,
+# which every timing session picks anew. A swapped register's clock pin
+# moves the arrivals by a fraction of a ps, and the pick with them, which
+# moves the port paths' slack by the change in clock reconvergence credit,
+# by several ps. The cells on port paths, their registers included, therefore
+# keep their flavour and the slack that the closing ECO left them. The free
+# ports (LEAKAGE_FREE_PORTS) reach every scan flop and have most of the
+# period to spare.
+set port_cells [dict create]
+set sources [lmap source [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]] {
+  get_full_name $source
+}]
+set inputs [lmap port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if { $name in $sources || $name in $free_ports } { continue }
+  set port
+}]
+set outputs [get_ports -filter "direction == output"]
+# Names as the database gives them, with the escapes of bracketed names,
+# which the timer's full names leave out.
+proc db_name { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst eq "NULL" } {
+    return ""
+  }
+  return [$inst getName]
+}
+foreach cell [concat [get_fanout -from $inputs -flat -only_cells] \
+                [get_fanin -to $outputs -flat -only_cells]] {
+  set name [db_name $cell]
+  if { $name ne "" } {
+    dict set port_cells $name 1
+  }
+}
+# The registers that launch to an output and capture from an input, whose
+# clock-to-output and setup times sit on the port paths too: the cone search
+# stops at them (a chain's last flop, swapped to RVT, took 15 ps off its
+# scan_out path, run R33).
+foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] \
+               [get_fanin -to $outputs -flat -startpoints_only]] {
+  if { [get_property $pin is_port] } {
+    continue
+  }
+  set name [db_name [get_cells -of_objects $pin]]
+  if { $name ne "" } {
+    dict set port_cells $name 1
+  }
+}
+utl::info FLW 984 "Cells on port paths, held: [dict size $port_cells]"
+
+# ------------------------------------------------------------------------------
 # Decode fix cones
 # ------------------------------------------------------------------------------
 
@@ -237,7 +292,7 @@ set fix_cells [dict create]
 foreach cell [concat [get_fanin -to $fix_loads -flat -only_cells] \
                 [get_fanout -from $fix_loads -flat -only_cells] \
                 [get_fanin -to $fix_drivers -flat -only_cells]] {
-  set name [get_full_name $cell]
+  set name [db_name $cell]
   if { $name ne "" } {
     dict set fix_cells $name 1
   }
@@ -281,6 +336,7 @@ proc purpose { inst } {
   if { [dict exists $::clock_cells $name] } { return clock_tree }
   if { [string match spare_* $name] } { return spare }
   if { [dict exists $::fix_cells $name] } { return decode_fix }
+  if { [dict exists $::port_cells $name] } { return port_path }
   if { [regexp $::sequential $master] } { return register }
   if { [string match hold* $name] } { return hold_buffer }
   if { [regexp {^(rebuffer|split|load_slew|max_cap|max_length|wire|input|output|clone|gate_)} $name] } {
@@ -301,7 +357,7 @@ proc timed { inst } {
   expr { [sta::find_liberty_cell [[$inst getMaster] getName]] != "NULL" }
 }
 
-set purposes {logic register hold_buffer repair_buffer decode_fix clock_tree spare}
+set purposes {logic register hold_buffer repair_buffer port_path decode_fix clock_tree spare}
 
 proc census {} {
   set count [dict create]
@@ -333,8 +389,24 @@ set limits_before [limit_misses]
 utl::info FLW 977 [format "before: setup %s ps, hold %s ps, slew/cap/fanout misses %s, decode fix cones %d cells" \
   [join [lmap value $setup_before { format %.1f $value }] /] \
   [join [lmap value $hold_before { format %.1f $value }] /] $limits_before [dict size $fix_cells]]
-if { [worst max $setup_scenes] < $setup_floor || [worst min $hold_scenes] < $hold_floor } {
-  utl::error FLW 978 "the database is below the floors before any swap"
+# A layout that starts under a floor keeps its own worst slack as that
+# floor: no chunk may take it lower, and a swap on a path under the floor
+# (a slower cell on a short path adds hold) may lift it. The report gives
+# both the configured and the kept floors, and leakage_check.tcl judges the
+# result against the configured ones.
+set setup_floor_set $setup_floor
+set hold_floor_set $hold_floor
+set setup_start [worst max $setup_scenes]
+set hold_start [worst min $hold_scenes]
+if { $setup_start < $setup_floor } {
+  utl::warn FLW 978 [format "setup starts at %.1f ps, under the %.1f ps floor, and keeps that" \
+    $setup_start $setup_floor]
+  set setup_floor $setup_start
+}
+if { $hold_start < $hold_floor } {
+  utl::warn FLW 983 [format "hold starts at %.1f ps, under the %.1f ps floor, and keeps that" \
+    $hold_start $hold_floor]
+  set hold_floor $hold_start
 }
 
 # ------------------------------------------------------------------------------
@@ -428,7 +500,7 @@ proc candidates { names } {
       continue
     }
     set purpose [purpose $inst]
-    if { $purpose in {macro clock_tree spare decode_fix} } {
+    if { $purpose in {macro clock_tree spare decode_fix port_path} } {
       continue
     }
     set master [[$inst getMaster] getName]
@@ -645,9 +717,10 @@ foreach scene $hold_scenes before $hold_before after $hold_after {
 puts $out [format "%-34s %12s %12s" "slew/cap/fanout misses" [join $limits_before /] [join $limits_after /]]
 puts $out [format "%-34s %12s %12.2f" "decode fix cones, worst loss, ps" - $fix_after_loss]
 puts $out ""
-puts $out "floors: setup $setup_floor ps at $setup_scenes, hold $hold_floor ps at $hold_scenes"
-puts $out "held: [dict size $clock_cells] clock network cells, [dict size $fix_cells] cells in the\
-  decode fix cones ([llength $fix_starts] start bytes, [llength $fix_loads] cut loads,\
+puts $out [format "floors: setup %.1f ps at %s, hold %.1f ps at %s (set: %s and %s ps)" \
+  $setup_floor $setup_scenes $hold_floor $hold_scenes $setup_floor_set $hold_floor_set]
+puts $out "held: [dict size $clock_cells] clock network cells, [dict size $port_cells] cells on port paths,\
+  [dict size $fix_cells] cells in the decode fix cones ([llength $fix_starts] start bytes, [llength $fix_loads] cut loads,\
   [llength $fix_drivers] term inputs), spare_* cells"
 puts $out "candidates: [llength $first_round] in round 1, [llength $second_round] in round 2"
 puts $out "failed chunk checks: $failures"
