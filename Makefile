@@ -60,15 +60,22 @@ ci-sources:
 	$(MAKE) check-memory-list check-withdrawn-selftest check-leakage-selftest check-spares-selftest \
 	  check-census-selftest check-same-layout-selftest
 
-# Full-size flow through detailed routing, the closing ECO and the leakage
-# recovery, its checks, early sign-off on the placed layout and equivalence
-# of the final netlist
+# Full-size flow through detailed routing and the closing ECO, its checks,
+# early sign-off on the placed layout and equivalence of the closing ECO's
+# netlist. The leakage recovery (about 20 minutes more, with its sign-off
+# extraction, run R33) would take CI past its 30-minute aim, so make signoff
+# runs it and proves its netlist.
+CI_LAYOUT = FINAL_DIR=$(BASE_DIR) \
+            FLOW_SUMMARIES='$(filter-out $(LEAKAGE_REPORTS)/%,$(FLOW_SUMMARIES))' \
+            WITHDRAWN_CHECK_FILES='$(filter-out $(LEAKAGE_DIR)/%,$(WITHDRAWN_CHECK_FILES))'
+
 ci-layout:
 	$(MAKE) synth
-	$(MAKE) leakage
-	$(MAKE) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss check-spares
+	$(MAKE) eco
+	$(MAKE) $(CI_LAYOUT) check-floorplan check-withdrawn check-flow check-bump-sources leakage-ss \
+	  check-spares
 	$(SIGNOFF_LEVEL) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD)/signoff-ci-early
-	$(FINAL_EQUIV)
+	$(MAKE) equiv NETLIST=$(BASE_DIR)/$(TOP).v EQUIV_HINT=map
 
 check-flow:
 	tclsh scripts/check_flow.tcl $(FINAL_DIR)/$(TOP).def $(PENDING) $(FLOW_SUMMARIES)
