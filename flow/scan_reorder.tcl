@@ -407,9 +407,13 @@ for { set i 0 } { $i < $chains } { incr i } {
   lassign [driver_of $head($i)] kind driver
   set start($i) [$driver getBBox]
 
-  # The pin on the last flop's QN net that leads to scan_out
+  # The input pin of the buffer furthest back whose output leads to scan_out
+  # alone: a buffer that also drives functional loads (a repair's load
+  # buffer on the last flop's QN net) stays where it is, or the new last
+  # flop would take over those loads.
   set tail($i) $scan_out
   set net [$scan_out getNet]
+  set alone 1
   while { 1 } {
     lassign [driver_of $net] kind driver
     if { $kind ne "pin" } {
@@ -422,8 +426,18 @@ for { set i 0 } { $i < $chains } { incr i } {
     if { ![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] } {
       utl::error FLW 950 "scan_out\[$i\] is not driven by a scan flop"
     }
-    set tail($i) [$inst findITerm A]
-    set net [$tail($i) getNet]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $alone && $loads == 1 } {
+      set tail($i) [$inst findITerm A]
+    } else {
+      set alone 0
+    }
+    set net [[$inst findITerm A] getNet]
   }
   if { $tail($i) eq $scan_out } {
     utl::error FLW 951 "scan_out\[$i\] sits on a flop's QN net without a buffer"
@@ -679,8 +693,13 @@ for { set i 0 } { $i < $chains } { incr i } {
     $tail($i) connect $previous
   }
 }
-foreach net $unused {
-  remove_dead_drivers $net
+# A net may be listed twice; each is looked up again by name, since an
+# earlier removal may have destroyed it.
+foreach name [lsort -unique [lmap net $unused { $net getName }]] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    remove_dead_drivers $net
+  }
 }
 utl::info FLW 957 [format "Scan links %d of %d changed, chain length from port buffer to port buffer %.0f um before and %.0f um after" \
   $changed $count $before $after]
