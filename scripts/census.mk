@@ -5,8 +5,8 @@
 .PHONY: hold-census check-census-selftest register-offsets
 
 BUFFER_CENSUS   = $${PYTHON_EXE:-python3} scripts/buffer_census.py
-CENSUS_LEFS    ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEFS)
+CENSUS_LEFS    ?= $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                  $(MEMORY_LEFS)
 
 # ------------------------------------------------------------------------------
 # Final layout, for the run records
