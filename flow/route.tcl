@@ -11,7 +11,7 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # ------------------------------------------------------------------------------
 
 # M2 to M5 keep the platform's reserve of a quarter for pin access and vias.
-# M6 and M7 keep it over the rows only. Over the macros M6 is the one
+# M6 and M7 keep it over the wide row areas only. Over the macros M6 is the one
 # horizontal layer left between the grid straps, and the lane words that
 # cross lanes 1 and 2 to the pick logic overflowed it there at the full
 # reserve, although no pin lies under it.
@@ -45,17 +45,18 @@ dict for {span heights} $spans {
 
 foreach rectangle $rectangles {
   set region [lmap value $rectangle { expr { $value / double($dbu) } }]
-  # M6 crosses the pin channels at the full capacity that it has over the
-  # macros on either side: with a quarter held back there, the lane words
-  # that cross the array on M6 overflowed the channels' edges (runs R27,
-  # R29; with the reserve moved one gcell into the channels, the edges
-  # moved with it).
+  # M6 and M7 cross the pin channels at the full capacity that they have
+  # over the macros on either side: with a quarter held back there, the lane
+  # words that cross the array on M6 overflowed the channels' edges (runs
+  # R27, R29; with the reserve moved one gcell into the channels, the edges
+  # moved with it), and with M6 alone freed, M7 overflowed in the same
+  # column (run R33).
   set width [expr { [lindex $region 2] - [lindex $region 0] }]
   if { $width >= $::env(LPD_PIN_CHANNEL) } {
     set_global_routing_region_adjustment $region -layer M6 -adjustment 0.25
+    set_global_routing_region_adjustment $region -layer M7 -adjustment 0.25
+    utl::info FLW 970 [format "Reserve on M6 and M7 over rows %.3f %.3f %.3f %.3f" {*}$region]
   }
-  set_global_routing_region_adjustment $region -layer M7 -adjustment 0.25
-  utl::info FLW 970 [format "Reserve on M6 and M7 over rows %.3f %.3f %.3f %.3f" {*}$region]
 }
 
 # ------------------------------------------------------------------------------
