@@ -198,3 +198,35 @@ GR-10  minor     Global routing leaves one gcell edge over       None that held:
                  capacity beside lane 2's macro pins; detailed   the congestion reports each added overflow; listed  project's flow check
                  routing ends with no violation                  in the pending list with its cause
 =====  ========  ==============================================  ==================================================  ==========================
+
+GR-8 and GR-10 were taken up again in release 2.1 (section 7): the fill
+registers were not late (run R31), and the overflow's cause, the capacity
+step between a macro and a pin channel's rows on M6 and M7, was fixed (runs
+R32 and R34; R33's layout, signed off before the M7 change, lists 5 edges).
+
+7. Findings of release 2.1's plan
+=================================
+
+The plan of release 2.1 (power recovery on the 1.25 GHz grade) was reviewed
+once against its budgets before it was filed, and its findings were fixed in
+the plan. Each is listed below with the run that covers it.
+
+=====  ==============================================  ==================================================  ==========================
+ID     Failing case                                    Fix                                                 Covered by
+=====  ==============================================  ==================================================  ==========================
+PR-1   Clocking the fill registers earlier alone       Hold census by class with fill and F1 together;     runs R31 (the fill
+       moves about 28 ps of hold onto 512 fill-to-F1   the register groups' offsets from the reference     registers lie within 10
+       pairs, and port registers may not leave the     at each corner                                      ps of the reference; no
+       mean                                                                                                clock edit taken), R33
+PR-2   A leakage swap down to +35 ps spends the 0F 0E  The stage holds the fix's join paths and its        runs R32 and R33, the
+       fix's room (about 42 ps at its joins), so a     term's input cones at their slack, and the fit      decode-fix fit after the
+       join at +35 reads -7 ps after the fix           runs after the stage on the final layout            leakage stage
+PR-3   A count of hold buffers can be met by one       The fill paths' hold gap read at FF, and            runs R31 and R33 (hold
+       delay cell a bit while the fill registers stay  hold-repair area and power by class                 census with area and
+       late                                                                                                power)
+PR-4   One build without spares cannot confirm or      None: dropped from the plan                         none
+       reject R28's inference that the spare flops
+       split the tree
+PR-5   A leakage stage in the flow may take CI past    CI's measured time                                  run R33's record
+       its aim (release 1.4's CI took 36 minutes)
+=====  ==============================================  ==================================================  ==========================

@@ -80,17 +80,24 @@ SLVT share                  at most 25%          the specification's; the plan s
 Static IR drop per rail     at most 3%           each macro at 2.27 mW while accessed and 0.1
                                                  mW idle: 2.0 mW at 1.1 GHz is 1.82 pJ an
                                                  access, the same at 1.25 GHz
-Power, workload, typical    at most 64.0 mW      51.2 pJ a cycle at 800 ps, 3% above the
-                                                 all-LVT base with spares (54.51 mW at 909 ps
-                                                 is 49.6 pJ a cycle, run R20)
+Power, workload, typical    at most 60.0 mW      48.0 pJ a cycle at 800 ps from release 2.1 on
+                                                 (release 2.0: at most 64.0 mW, 51.2 pJ, 3%
+                                                 above the all-LVT base with spares, 54.51 mW
+                                                 at 909 ps, run R20)
+Hold-repair cells           half of release      count, area and power, by the project's hold
+                            2.0's                census (release 2.0: 4,903, 400.9 um2, 1.77 mW)
+Leakage, standard cells     at most 1.0 mW       at SS 100 C by the project's report (release
+                                                 2.0: 1.52 mW)
 Lookup latency and rates    4 cycles, 1,000      the interface specification; 32 offsets as
                             and 1,000 a kcycle   before in simulation
 Spare provision             section 13           72 clusters and 1,152 spares, all free
 ==========================  ===================  ===============================================
 
-The grade has no leakage goal beyond the SLVT share; the 1.29 mW goal of the
-1.1 GHz leakage ECO stays with release 1.4's configuration. The same layout
-is also timed at 909 ps, so that it can serve the 1.1 GHz grade.
+Release 2.1 recovers release 2.0's closure overhead on a new layout with the
+same RTL, constraints, outline, pins, macros and spare provision: hold repair
+with the kit's delay cells, scan chains ordered after the tree, an LVT clock
+network and a leakage recovery stage (section 12). The same layout is also
+timed at 909 ps, so that it can serve the 1.1 GHz grade.
 
 2. Memories
 ===========
@@ -265,17 +272,25 @@ carries a skew allowance.
 Each pipeline stage within each 16-byte segment, each queue entry, the
 configuration registers and each macro have a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
-height of the core. Every functional flop is a scan flop on one of sixteen
-chains of equal length (13 of 690 flops and 3 of 689), stitched by placement after the first global
-placement, and the spare flops of section 13 are scan flops held off the
+height of the core. The clock network is of one flavour, LVT: the tree
+builder sizes the gates from every flavour that the flow loads and takes
+SLVT for most of them for their drive, and the closing ECO swaps each back
+to its LVT twin before its constraints are read. Every gate's enable keeps
+over 100 ps of setup at SS as LVT (run R31).
+
+Every functional flop is a scan flop on one of sixteen chains of equal
+length (13 of 690 flops and 3 of 689). The chains take their regions of the
+core after the first global placement, and are ordered once the clock tree
+stands, before timing repair: within a chain the flops are grouped by the
+tree's leaf net within their clock gate, and each link between two flops is
+weighed by the hold gap that their clock paths leave against its wire. Few
+scan links then need hold cells in shift mode (234 against release 2.0's
+1,155, run R33). The spare flops of section 13 are scan flops held off the
 chains until a metal-only change takes one into use and passes a chain
-through it. Each chain takes the flops of a region of the core, and within it the flops behind
-one clock gate follow each other, so that few scan links cross between
-gated trees, whose skew in shift mode would need hold buffers. The
-scan ports stand in the RTL with their outputs tied low until the flow
-stitches them. The equivalence check takes the scan outputs off both sides
-and holds ``scan_enable`` at 0, so the functional logic is compared and the
-chains are tested by a shift simulation.
+through it. The scan ports stand in the RTL with their outputs tied low
+until the flow stitches them. The equivalence check takes the scan outputs
+off both sides and holds ``scan_enable`` at 0, so the functional logic is
+compared and the chains are tested by a shift simulation.
 
 10. Floorplan
 =============
@@ -286,30 +301,33 @@ floorplan. The plan's estimate of about 10,000 um2 of standard cells and
 11,236 um2 of macros gives a core near 150 by 225 um. The first synthesis
 replaces that estimate, and the outline is fixed at RTL freeze.
 
-The macros form a 4-by-4 array against the east part of the core and the
-north edge. Each column is a lane that holds vector v of banks 0 to 3 from
-north to south. The macros' pins are all on their west edge, so lanes 0 and 1
-face each other across a shared pin channel with lane 0 mirrored, and lanes 2
-and 3 likewise. Each channel is 13.08 um wide and holds the bank
-multiplexers, the L3 registers, the W1 write registers and the hold buffers
-that the macros' 50 ps hold time needs. The plan gave about 12 um; at 12.0 um
-the channel's vertical tracks ran full over the whole height of the array and
-global routing ended with one to three gcell edges over capacity, so each
-channel was widened by 20 sites (run R12). The array is then 95.2 um wide and
-174.5 um tall. The decode array fills the west part in byte order from north
-to south, next to the line's pins, with each 16-byte segment's chain logic
-beside its decoders. The last 16-byte group (start bytes 48 to 63) reaches
-below the west part into the west end of the strip: its F2 and F3 registers
-lie at y = 24 to 41 um, under the array's south edge at 45.8 um (runs R20,
-R26, R27). It times no worse than the other groups, at +59.0 ps into F2 and
-+72.4 ps into F3 against +56.1 and +62.7 ps for the worst other group (run
-R27), so the placement is kept and the text says where it lies. The strip south of the array holds the write queue, the
-lookup stages L0, L1 and L4 and the pick logic, with the east-edge pins beside
-them. In the layout the placer spreads the queue's entries over the strip,
-the channels and the west part, drawn by the write data's pins along the
-channels. Fences that held the W1 registers at the channels' mouths drew the
-entries into the strip but lengthened the wires by 7% and overflowed the
-channels further north (run R12), so only the pick is fenced.
+The macros form a 4-by-4 array against the east part of the core and the north
+edge. Each column is a lane that holds vector v of banks 0 to 3 from north to
+south. The macros' pins are all on their west edge, so lanes 0 and 1 face each
+other across a shared pin channel with lane 0 mirrored, and lanes 2 and 3
+likewise. Each channel is 13.08 um wide and holds the bank multiplexers, the
+L3 registers, the W1 write registers and the hold buffers that the macros' 50
+ps hold time needs. The plan gave about 12 um; at 12.0 um the channel's
+vertical tracks ran full over the whole height of the array and global routing
+ended with one to three gcell edges over capacity, so each channel was widened
+by 20 sites (run R12). The array is then 95.2 um wide and 174.5 um tall.
+
+The decode array fills the west part in byte order from north to south, next
+to the line's pins, with each 16-byte segment's chain logic beside its
+decoders. The last 16-byte group (start bytes 48 to 63) reaches below the west
+part into the west end of the strip: its F2 and F3 registers lie at y = 24 to
+41 um, under the array's south edge at 45.8 um (runs R20, R26, R27). It times
+no worse than the other groups, at +59.0 ps into F2 and +72.4 ps into F3
+against +56.1 and +62.7 ps for the worst other group (run R27), so the
+placement is kept and the text says where it lies.
+
+The strip south of the array holds the write queue, the lookup stages L0, L1
+and L4 and the pick logic, with the east-edge pins beside them. In the layout
+the placer spreads the queue's entries over the strip, the channels and the
+west part, drawn by the write data's pins along the channels. Fences that held
+the W1 registers at the channels' mouths drew the entries into the strip but
+lengthened the wires by 7% and overflowed the channels further north (run
+R12), so only the pick is fenced.
 
 The pins are placed by edge as listed below.
 
@@ -321,7 +339,12 @@ East   ``lookup_*`` and ``response_*``                         83
 North  ``clk``, ``rst_n`` and ``scan_*``                       35
 =====  ======================================================  =====
 
-Signals route on M1 to M7, and M8 and M9 carry the grid.
+Signals route on M1 to M7, and M8 and M9 carry the grid. The global router
+holds a quarter of M2 to M5 back everywhere and of M6 and M7 over the wide
+row areas, but M6 and M7 keep their full capacity over the two pin channels,
+as over the macros beside them: with a quarter held back there, gcell edges
+in a channel's first column stayed over capacity, on M6 (runs R27, R29,
+R32) and, with M6 alone freed, on M7 (runs R33, R34).
 
 11. Power grid and IR drop
 ==========================
@@ -402,12 +425,12 @@ Lookup inputs                 455 ps input delay                                
 Response outputs              410 ps output delay                                          363 ps from the pin registers
 Fill ready and acknowledge    365 ps output delay                                          408 ps from the pin registers
 Reset and scan                455 ps input and output delay                                318 ps to and from the pin registers
-Setup slack at SS             at least +30 ps on every endpoint                            +30 ps kept by every repair, +35 ps by the closing ECO
-Hold slack                    at least +10 ps at FF, TT and SS                             10 ps kept by every repair
+Setup slack at SS             at least +30 ps on every endpoint                            +30 ps kept by every repair, aimed at +37 ps in the closing ECO
+Hold slack                    at least +10 ps at FF, TT and SS                             10 ps kept by every repair, aimed at 13 ps in the closing ECO
 Lookup latency                at most 5 cycles                                             4 cycles
 Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
 Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
-SLVT share of standard cells  at most 25%                                                  under 15%: LVT as base flavour, SLVT where repair needs it
+SLVT share of standard cells  at most 25%                                                  under 15%: LVT as base flavour, SLVT where repair needs it, RVT by the leakage stage
 Static IR drop per rail       at most 3%                                                   below 1.5%
 ============================  ===========================================================  =============================================================
 
@@ -431,12 +454,36 @@ since F1 to F2, F2 to F3 and F3 to the chains are all deep. The layout is
 therefore closed with LVT as the base flavour, and timing repair swaps a
 cell on a failing path to the SLVT cell of the same function and size, aimed
 at 40 ps of setup slack through placement, the tree and global routing and
-at 35 ps in the closing ECO on the routed database. The swaps are counted
-against the 25% limit by a project script. Run R27 took 11.1% of the cells
-to SLVT: 6,493 logic cells, 378 flops and 41 of the 66 clock gates, whose
-enables are on setup paths; the clock buffers stay LVT. There is no leakage
-ECO in the 1.25 GHz grade, since the 30 ps kept at the slow corner serve
-flat timing at integration and later ECOs.
+at 37 ps in the closing ECO on the routed database, whose new wires and
+sign-off's extraction take up to 2 ps of it. The clock network stays LVT
+(section 9).
+
+Hold repair keeps 10 ps at FF after the tree and after global routing, and
+13 ps in the closing ECO, which pads only the ends under its margin, since
+sign-off's extraction reads some write-data pins of the macros up to 3 ps
+worse than the flow's (run R33). Hold repair
+alone may use the kit's delay cells HB1xp67 to HB4xp67 (LVT), which every
+other repair leaves out: at FF HB4xp67 gives about 31 ps for 0.102 um2
+against BUFx2's 14 ps for 0.073 um2. The fill pins keep the largest hold
+cost. Their budget gives 0 ps of hold delay from the registers' mean clock
+arrival, and a port path counted from that reference takes no common-path
+credit, so each bit carries the clock's early-to-late spread at FF (about 29
+ps) with the uncertainty, the hold time and the margin, about 40 ps of
+delay, although the fill registers lie within 10 ps of the reference (run
+R31).
+
+After the closing ECO a leakage recovery stage swaps cells on the routed
+database to the higher threshold of the same footprint, SLVT to LVT and LVT
+to RVT, in order of leakage gain per ps of slack, where setup keeps 35 ps at
+SS and hold 10 ps at FF under both sign-off's extraction and the flow's (a
+layout that starts under a floor keeps its own worst slack there, which a
+slower cell on a short path can only lift). It moves no cell and no wire, leaves the clock network and the spare cells
+alone, and holds the decode fix's 63 join paths and its term's input cones
+at their slack (section 13 and the integration notes, section 11.3). The
+final layout is therefore mostly RVT, with LVT and SLVT where the paths need
+them; the share of each flavour is in the README. The swaps are counted
+against the 25% SLVT limit by a project script, and standard-cell leakage
+at SS 100 C is reported by another.
 
 13. Spare cells
 ===============

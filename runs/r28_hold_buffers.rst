@@ -74,7 +74,14 @@ came 25 to 28 ps after that mean at the fast corner (for example
 ``fill_data[7]``: mean 153.2 ps, register clock 181.3 ps). With the 8 ps of
 uncertainty, the flop's hold time and the 10 ps hold margin, each bit needs
 about 45 ps of delay, five BUFx2 at the fast corner. The fix at its cause is
-to clock those registers ahead of the mean. Setup does not stand in the
+to clock those registers ahead of the mean.
+
+Correction (R31): the two arrivals compared above are the reference pin's
+early arrival and the register's late arrival, so the 25 to 28 ps are the
+derates' early-to-late spread, not a late clock. Halfway between early and
+late, the fill registers lie -7.7 to +6.6 ps from the reference at FF. The
+buffers follow from the 0 ps hold budget and the missing common-path credit
+on a port path counted from a reference pin (R31, section 2). Setup does not stand in the
 way: the fill data pins have about 300 ps of setup slack to their
 registers.
 
