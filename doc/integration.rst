@@ -12,7 +12,8 @@ recorded in ``runs/``.
 ========
 
 ``make views`` writes the hand-off views of the routed block of the 1.25
-GHz grade, after its closing ECO, into ``build/flow/final/views`` and then
+GHz grade, after its closing ECO and leakage recovery, into
+``build/flow/leakage/final/views`` and then
 reads each of them back (``make views-check``): the LEF and each Liberty model are linked in the timing tool,
 the GDS is read in KLayout with the withdrawn-shape check, the netlist's ports
 are compared with the LEF's pins, both SDC files and the scan DEF are read
@@ -37,12 +38,12 @@ View                      Content
 ``lpd_spares.csv``        spare cells with their places and tie nets (section 11)
 ========================  ===============================================================
 
-Every view is new in release 2.0, written from the grade's own layout. The
-grade keeps release 1.4's outline, pins and macros, and ``make views`` checks
-that its LEF equals release 1.4's byte for byte once the full-die blockages
-on the SLVT implant layers, which no router reads, are left out (sha256
-3ef9bf2408855e89, run R29). Standard cells are LVT and SLVT (section 3.2);
-the clock buffers and the spare cells are LVT.
+Every view is new in release 2.1, written from its own layout. The grade
+keeps release 1.4's outline, pins and macros, and ``make views`` checks that
+its LEF equals release 1.4's byte for byte once the full-die blockages on
+the SLVT and RVT implant layers, which no router reads, are left out (sha256
+3ef9bf2408855e89, run R33). Standard cells are RVT, LVT and SLVT (section
+3.2); the clock network and the spare cells are LVT.
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without a driving cell on the ports, so that the model's arcs
@@ -101,37 +102,42 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 800 ps) and its static drop at the typical corner
-are listed below, from the sign-off command in run R29, beside release 1.4's
-at 909 ps (run R24). Each macro draws its Liberty power in the workload,
-which covers the 2.27 mW while accessed and 0.1 mW idle that the 1.25 GHz
-grade asks of the IR analysis.
+are listed below, from the sign-off command in run R33 (its power table, by
+``scripts/power_by_purpose.py``), beside release 2.0's (run R29). Each macro
+draws its Liberty power in the workload, which covers the 2.27 mW while
+accessed and 0.1 mW idle that the 1.25 GHz grade asks of the IR analysis.
 
 ==========================  ==============  ==============
-Figure                      R29, 800 ps     R24, 909 ps
+Figure                      R33, 800 ps     R29, 800 ps
 ==========================  ==============  ==============
-Total power                 61.2 mW         53.5 mW
-Energy a cycle              49.0 pJ         48.6 pJ
-Macros (typical view)       31.7 mW         28.1 mW
-Clock network               5.6 mW          4.8 mW
+Total power                 58.94 mW        61.23 mW
+Energy a cycle              47.2 pJ         49.0 pJ
+Macros (typical view)       31.69 mW        31.69 mW
+Clock network               5.49 mW         5.57 mW
+Registers                   11.75 mW        12.05 mW
+Hold-repair cells           0.38 mW         1.77 mW
 Spare cells                 0.11 mW         0.11 mW
-Leakage                     2.24 mW         2.09 mW
+Leakage                     2.14 mW         2.24 mW
 Leakage of the macros       2.06 mW         2.06 mW
-Static drop, VDD            1.26% (8.8 mV)  1.11% (7.8 mV)
-Static drop, VSS            1.01% (7.1 mV)  0.78% (5.4 mV)
+Static drop, VDD            1.26% (8.8 mV)  1.26% (8.8 mV)
+Static drop, VSS            0.98% (6.9 mV)  1.01% (7.1 mV)
 ==========================  ==============  ==============
 
 The drop is the block's own, from the M9 straps down. The core's grid and
 bumps add theirs, and the sum must stay within 3% of the supply. Each macro's
 power is the typical Liberty view's, so the macro part is an estimate. The
-power goal of the grade is at most 64.0 mW.
+power goal of the grade is at most 60.0 mW from release 2.1 on (64.0 mW for
+release 2.0).
 
-Leakage at the slow corner (SS, 0.63 V, 100 C) is 3.59 mW by the project's
-leakage report (run R29), against 2.44 mW for release 1.4 (run R24): 1.52 mW
-of standard cells from the slow Liberty, of which the 6,912 SLVT cells leak
-0.65 mW, and the macros' 2.06 mW from their typical view, since the kit has
-no slow one. The real macro figure at 100 C will be higher. Of the standard
-cells, 89% are LVT and 11% SLVT; the clock buffers and the spare cells are
-LVT.
+Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.75 mW by the project's
+leakage report (run R33), against 3.59 mW for release 2.0 (run R29): 0.69
+mW of standard cells from the slow Liberty (release 2.0: 1.52 mW), and the
+macros' 2.06 mW from their typical view, since the kit has no slow one. The
+real macro figure at 100 C will be higher. Of the standard cells, 55% are
+RVT (32,807, 0.07 mW), 40% LVT (23,884, 0.38 mW) and 4.8% SLVT (2,839, 0.24
+mW), after the leakage recovery's threshold swap; the clock network, the
+spare cells and the cells on port paths keep their flavours from the
+closing ECO.
 
 4. Clock
 ========
@@ -140,21 +146,28 @@ LVT.
 all sixteen macros, at 800 ps in mode ``func`` (the 1.25 GHz grade). The
 insertion delay from the clock pin to the registers and macros in mode
 ``func`` is listed below, from the project's clock-tree check on the final
-layout of run R29. The L1 and fetch trees must be built to the same insertion
-at each corner, because the port budgets below carry no skew allowance.
+layout of run R33 (release 2.0, run R29: 272.1 to 304.3 ps and 32.2 ps of
+skew at SS). The L1 and fetch trees must be built to the same insertion at
+each corner, because the port budgets below carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       272.1       286.3        304.3       32.2
-Typical    204.8       217.2        233.2       28.5
-Fast       164.9       178.3        193.4       28.5
+Slow       267.7       290.9        313.4       45.7
+Typical    202.9       219.7        238.2       35.3
+Fast       166.6       179.5        196.0       29.4
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
-slow corner. The clock buffers are LVT; 41 of the 66 clock gates are SLVT,
-swapped by setup repair for their enables. The macro's clock pin timing rests
-on its typical-only view.
+slow corner. The whole clock network is LVT, buffers and gates (release 2.0
+had 41 of the 66 gates in SLVT). The macro's clock pin timing rests on its
+typical-only view.
+
+The port registers' clocks lie close to the mean arrival from which the port
+budgets count. Halfway between early and late arrival, the fill registers,
+the F1 registers that they feed, the W1 write registers and the macros'
+clock pins lie within 10.2 ps of it at FF and 15.5 ps at SS (``make
+register-offsets``, run R33).
 
 5. Reset and store sweep
 ========================
@@ -253,47 +266,54 @@ wire, but for ``rst_n``, which feeds the next state of the port registers
 directly (section 5) through the reset's distribution from the north edge.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block within 2.2 ps on every interface (run R29), as the *Phyllite-LPD port
-arcs* table gives in full. At 800 ps the ports are faster than release
-1.4's: the longest response clock to output is 508.5 ps (600.6 ps before),
-the longest ``scan_out`` clock to output 513.0 ps (650.9 ps at
-``scan_out[13]``) and the ``rst_n`` setup -28.4 ps (87.4 ps), each meeting
-its budget with at least 30 ps of setup slack. The core must apply its 5%
-derates to the models too, since their clock-to-output arcs carry none. The
-block asks for up to 190 ps of input hold at ``clk`` (``scan_in``, and 182
-ps at ``fill_*``), because its clock reaches the input registers about 272
-to 304 ps after the edge at ``clk``. The core's tree must match that insertion (section 4).
+block within 1.1 ps on every interface (run R33), as the *Phyllite-LPD port
+arcs* table gives in full. The longest response clock to output is 507.9 ps
+(508.5 ps in release 2.0), the longest ``scan_out`` clock to output 521.4 ps
+at ``scan_out[7]`` (513.0 ps) and the ``rst_n`` setup -30.2 ps (-28.4 ps),
+each meeting its budget with at least 30 ps of setup slack. The core must
+apply its 5% derates to the models too, since their clock-to-output arcs
+carry none. The block asks for up to 222 ps of input hold at ``clk``
+(``scan_in``, and 207 ps at ``fill_*``), because its clock reaches the input
+registers about 268 to 313 ps after the edge at ``clk``. The core's tree
+must match that insertion (section 4).
 
-The fill pins' hold budget of 0 ps from the mean arrival costs about five
-hold buffers for each ``fill_data`` bit (2,334 in all), because the fill
-link's registers sit behind their clock gates and are clocked 25 to 28 ps
-after the mean at the fast corner. Clocking them early saved buffers there
-but deepened the tree (run R28), so the buffers stay; a core that can give
-the fill inputs some hold delay outside would save them.
+The fill pins' hold budget of 0 ps from the mean arrival costs about 40 ps
+of delay at the fast corner for each ``fill_data`` bit, although the fill
+link's registers lie within 10 ps of the mean (run R31): a port path counted
+from the reference register pin takes no common-path credit, so the clock's
+early-to-late spread (about 29 ps at FF) stands in full beside the
+uncertainty, the hold time and the margin. The kit's delay cells carry it in
+about 1,000 cells, 81 um2 (release 2.0: 2,388 buffers, 199 um2, about five a
+bit; run R33). A core
+that can give the fill inputs some hold delay outside would save them.
 
 8. Test mode
 ============
 
 Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
 100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15
-hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R29; release 1.4
+hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R33; release 1.4
 had 14 of 690 and 2 of 689, with the entry fill register on a spare flop in
 chain 13). ``lpd_scan.def`` lists every chain in its SCANCHAINS section with
 its flops in shift order, each entered at SI and left at QN. Each scan flop
 drives QN, the complement of its stored bit, so the chains of 690 flops do
 not invert from ``scan_in`` to ``scan_out`` and the three chains of 689 do.
-Within each chain the flops behind one clock gate follow each other. The
+Within each chain the flops behind one clock gate follow each other, ordered
+by the clock tree's leaf nets once the tree stands (specification, section
+9). The
 store's chip and write enables are held low while ``scan_enable`` is high,
 so shifting never writes the macros, and the macros are not on any chain.
-The chains are stitched by placement, so their order is given by the scan
-DEF of the views. The 72 spare flops are scan flops held off the chains with
+The chains are stitched by placement and ordered after the tree, so their
+order is given by the scan DEF of the views. The 72 spare flops are scan flops held off the chains with
 SE and SI tied low (section 11).
 
 In mode ``func`` each chain's last flop drives its ``scan_out`` pin on the
 north edge within the 318 ps that the 455 ps output delay leaves at 800 ps.
-The worst chain end, ``scan_out[13]`` from ``u_lookup.g_lane[2].word[8]``,
-has +70.2 ps of setup slack by the flow's timing (run R27, whose layout
-R29 rebuilt byte for byte).
+Since the chains are ordered after the tree, a chain may end on a flop far
+from the north edge (chain 13 on a queue entry's flop in run R33); every
+endpoint, the chain ends included, keeps at least +35.0 ps of setup by the
+flow's timing after the leakage recovery, which leaves the cells on port
+paths alone (run R33).
 
 9. Store macro
 ==============
@@ -531,18 +551,28 @@ after the fix. They run by hand, after ``make place`` or ``make eco``, and
 take about 20 minutes each, most of it the proofs; the test command does not
 run them. On the grade's layouts:
 
-=========================  ==============  ===============  ===============
-Figure                     Trial, placed   R27, placed      R27 final
-                           (run R26)                        (R29's layout)
-=========================  ==============  ===============  ===============
-Start bytes served         63 of 63        63 of 63         63 of 63
-Spares fitted              140             141              140
-NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27
-Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1
-Least slack after (ps)     15.6            2.5              18.2
-Start bytes under 30 ps    7               6                5
+=========================  ==============  ===============  ===============  ===============
+Figure                     Trial, placed   R27, placed      R27 final        Release 2.1
+                           (run R26)                        (R29's layout)   final (R33's)
+=========================  ==============  ===============  ===============  ===============
+Start bytes served         63 of 63        63 of 63         63 of 63         63 of 63
+Spares fitted              140             141              140              140
+NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27         25 of 27
+Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1    80.4 to 210.8
+Least slack after (ps)     15.6            2.5              18.2             0.7
+Start bytes under 30 ps    7               6                5                not counted
 after the fix
-=========================  ==============  ===============  ===============
+=========================  ==============  ===============  ===============  ===============
+
+Release 2.1's fit ran on the final layout after the leakage recovery, which
+holds the fix's 63 join paths and its term's input cones at the slack that
+they had before it (at most 0.5 ps lost), so the threshold swap spends none
+of the fix's room (review PR-2). The fit takes 22 NAND2, 12 NOR2, 13 AND2, 9
+OR2, 20 AOI21, 24 OAI21, 25 NAND3 and 15 NOR3, and it meets setup with 0.7
+ps to spare at its worst start byte, against 18.2 ps on release 2.0's
+layout. Which path of the fitted fix sets the 0.7 ps was not traced; the
+stage held the joins and the term inputs' cones, and the layout under them
+is new. The fit holds at 800 ps, narrowly.
 
 On the final layout the fix takes 24 NAND2, 11 NOR2, 11 AND2, 6 OR2, 23
 AOI21, 21 OAI21, 27 NAND3 and 17 NOR3 of the 27 clusters in reach, and the
