@@ -58,6 +58,12 @@ R27  0156b35  timing, 800 ps   +59.3           0         +12.0 (fast)   n/a     
 R28  0156b35  closing ECO      +50.1, +7.1     0         +12.2 (fast)   n/a       0             9,650, 9,537
 R29  454477b  sign-off         +59.3           0         +12.0 (fast)   1 edge    0 (0 deck)    9,485
 R30  032db93  release          +59.3           0         +12.0 (fast)   1 edge    0 (0 deck)    9,485
+R31  032db93  baseline         +59.3           0         +12.0 (fast)   1 edge    0             9,485
+R32  aae114f  closing ECO      +49.2           0         +10.5 (fast)   1 edge    0             9,322
+R32  0c3dc22  closing ECO      +53.0           0         +11.0 (fast)   0 edges   0             9,266
+R32  6936f83  closing ECO      +34.1           0         +10.3 (fast)   0 edges   0             9,246
+R33  2251c19  sign-off         +35.7           0         +12.1 (fast)   5 edges   0             9,247
+R34  18bfb92  closing ECO      +57.6           0         +13.0 (fast)   0 edges   0             9,251
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -121,6 +127,19 @@ The records are listed below.
   equivalence hint, the global-route overflow tries and CI's time.
 - ``r30_grade_release.rst``: second sign-off run on the release commit, with
   the record check and the command's release bars.
+- ``r31_power_baseline.rst``: release 2.0's closure overhead by cause: hold
+  cells by class with area and power, the register groups' clock against
+  the port reference, the macros' write data, the SLVT clock gates and the
+  spread of one flow run.
+- ``r32_power_attempts.rst``: delay cells in hold repair, the global-route
+  overflow's cause, LVT clock gates and hold padding in the closing ECO,
+  scan order by clock leaf, and the leakage recovery on release 2.0's
+  layout.
+- ``r33_power_signoff.rst``: whole sign-off run of release 2.1's layout from
+  a fresh clone, which recorded its figures, the starts before it and the
+  leakage recovery's fixes.
+- ``r34_channel_m7.rst``: M7 at full capacity across the pin channels, the
+  flow through the closing ECO.
 
 3. RTL freeze
 =============
