@@ -56,23 +56,29 @@ back whose output leads to ``scan_out`` alone (commit 3236319); the same
 test then proved equivalent. R32's figures of the scan order came from the
 faulty tail and are superseded by this run's.
 
-2. Sign-off checks
-==================
+2. Verdict
+==========
 
-The sign-off command started about 07:07 and was still in its mutant and
-DRC checks when this record was written, 55 minutes later; its verdict is
-not recorded here. Every check that had reported had passed: lock, design,
-size, structure, placement, grid, frozen (the final layout against the
-closing ECO's, 27 items), equivalence and LVS, macros, parasitics,
-electrical, slack (36 items: both modes at SS, TT and FF), corners,
-crossings, power, the RTL check, the testbench on the RTL, IR, routing,
-coverage and the testbench on the netlists (24 items). The project's own
+The command's verdict::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lpd_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed: lock, design, size, structure, placement, grid, frozen
+(the final layout against the closing ECO's, 27 items), equivalence and LVS,
+macros, parasitics, electrical, slack (36 items: both modes at SS, TT and
+FF), corners, crossings, power, the RTL check, the testbench on the RTL and
+on the netlists (24 items), coverage 100% and 100%, mutants 30 of 30 and 20
+of 20, IR, routing, DRC (0 judged markers), clocks, constraints, exceptions
+and the goals, among them the period of 0.800 ns and the power of at most
+60.0 mW. The sign-off command took 64 minutes of the run. The project's own
 checks before it passed, but for the flow check's 5 gcell edges after global
 routing, which stand listed: floorplan, withdrawn shape, bump sources,
 spares (6,637 items), views read back (the LEF equal to release 1.4's but
 for SLVT and RVT implant blockages), the project's equivalence proof of the
 final netlist, scan shift and four-state simulations, the SLVT share and the
-clock tree.
+clock tree. The figures are in ``runs/signoff.csv``.
 
 Sign-off's figures read from its reports:
 
@@ -90,9 +96,10 @@ Leakage, typical (mW)                  2.238               2.137
 Static drop, VDD and VSS               1.26%, 1.01%        1.26%, 0.98%
 =====================================  ==================  ==================
 
-Power and its parts are summed from the command's power table by
-``scripts/power_by_purpose.py``; timing is read from its worst paths at each
-corner, and the drop from its IR reports.
+Power (58.94 mW, as the command's own figure) and its parts are summed from
+the command's power table by ``scripts/power_by_purpose.py``; timing is read
+from its worst paths at each corner, and the drop from its IR reports. Clock
+skew by sign-off is 42.0 ps.
 
 3. Figures by the project's scripts
 ====================================
