@@ -157,6 +157,6 @@ export LEAKAGE_SETUP_FLOOR     = 35
 export LEAKAGE_HOLD_FLOOR      = 10
 export LEAKAGE_FIX_TOLERANCE   = 0.5
 export LEAKAGE_CHUNK           = 256
-# Port paths keep their cells, but for scan_enable's, which are timed from
-# the clock edge with most of the period to spare (flow.sdc).
+# Port paths keep their cells. scan_enable's registers (every scan flop) may
+# swap, the cells between the port and them may not (flow/leakage.tcl).
 export LEAKAGE_FREE_PORTS      = scan_enable

@@ -195,8 +195,11 @@ while { [llength $todo] > 0 } {
 # moves the port paths' slack by the change in clock reconvergence credit,
 # by several ps. The cells on port paths, their registers included, therefore
 # keep their flavour and the slack that the closing ECO left them. The free
-# ports (LEAKAGE_FREE_PORTS) reach every scan flop and have most of the
-# period to spare.
+# ports (LEAKAGE_FREE_PORTS) reach every scan flop, which may swap; the cells
+# between such a port and its registers are held all the same, since
+# scan_enable also gates the macros' write enables: swapped to RVT, that path
+# read +34.9 ps in the flow's final report against +35.0 ps in the stage's
+# session (run R35).
 set port_cells [dict create]
 set sources [lmap source [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]] {
   get_full_name $source
@@ -222,6 +225,27 @@ foreach cell [concat [get_fanout -from $inputs -flat -only_cells] \
   if { $name ne "" } {
     dict set port_cells $name 1
   }
+}
+set free_inputs [get_ports -quiet $free_ports]
+if { [llength $free_ports] != [llength $free_inputs] } {
+  utl::error FLW 985 "LEAKAGE_FREE_PORTS names a port that the design lacks: $free_ports"
+}
+if { [llength $free_inputs] > 0 } {
+  set free_ends [dict create]
+  foreach pin [get_fanout -from $free_inputs -flat -endpoints_only] {
+    if { ![get_property $pin is_port] } {
+      dict set free_ends [db_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set free_held 0
+  foreach cell [get_fanout -from $free_inputs -flat -only_cells] {
+    set name [db_name $cell]
+    if { $name ne "" && ![dict exists $free_ends $name] && ![dict exists $port_cells $name] } {
+      dict set port_cells $name 1
+      incr free_held
+    }
+  }
+  utl::info FLW 986 "Cells between the free ports and their registers, held: $free_held"
 }
 # The registers that launch to an output and capture from an input, whose
 # clock-to-output and setup times sit on the port paths too: the cone search
