@@ -214,19 +214,21 @@ the plan. Each is listed below with the run that covers it.
 =====  ==============================================  ==================================================  ==========================
 ID     Failing case                                    Fix                                                 Covered by
 =====  ==============================================  ==================================================  ==========================
-PR-1   Clocking the fill registers earlier alone       Hold census by class with fill and F1 together;     runs R31 (the fill
-       moves about 28 ps of hold onto 512 fill-to-F1   the register groups' offsets from the reference     registers lie within 10
-       pairs, and port registers may not leave the     at each corner                                      ps of the reference; no
-       mean                                                                                                clock edit taken), R33
-PR-2   A leakage swap down to +35 ps spends the 0F 0E  The stage holds the fix's join paths and its        runs R32 and R33, the
+PR-1   Clocking the fill registers earlier alone       Hold census by class with fill and F1 together;     runs R31 (within 10 ps
+       moves about 28 ps of hold onto 512 fill-to-F1   the register groups' offsets from the reference     of the reference; no
+       pairs, and port registers may not leave the     at each corner                                      clock edit), R33 and
+       mean                                                                                                R36 (payload registers
+                                                                                                           10.2 and 10.8 ps late;
+                                                                                                           open)
+PR-2   A leakage swap down to +35 ps spends the 0F 0E  The stage holds the fix's join paths and its        runs R32, R33, R36, the
        fix's room (about 42 ps at its joins), so a     term's input cones at their slack, and the fit      decode-fix fit after the
        join at +35 reads -7 ps after the fix           runs after the stage on the final layout            leakage stage
-PR-3   A count of hold buffers can be met by one       The fill paths' hold gap read at FF, and            runs R31 and R33 (hold
+PR-3   A count of hold buffers can be met by one       The fill paths' hold gap read at FF, and            runs R31, R33, R36 (hold
        delay cell a bit while the fill registers stay  hold-repair area and power by class                 census with area and
        late                                                                                                power)
 PR-4   One build without spares cannot confirm or      None: dropped from the plan                         none
        reject R28's inference that the spare flops
        split the tree
-PR-5   A leakage stage in the flow may take CI past    CI's measured time                                  run R33's record
-       its aim (release 1.4's CI took 36 minutes)
+PR-5   A leakage stage in the flow may take CI past    CI's measured time                                  R36's record (19 min 36
+       its aim (release 1.4's CI took 36 minutes)                                                          s, through the ECO)
 =====  ==============================================  ==================================================  ==========================

@@ -42,7 +42,7 @@ Every view is new in release 2.1, written from its own layout. The grade
 keeps release 1.4's outline, pins and macros, and ``make views`` checks that
 its LEF equals release 1.4's byte for byte once the full-die blockages on
 the SLVT and RVT implant layers, which no router reads, are left out (sha256
-3ef9bf2408855e89, run R33). Standard cells are RVT, LVT and SLVT (section
+3ef9bf2408855e89, run R36). Standard cells are RVT, LVT and SLVT (section
 3.2); the clock network and the spare cells are LVT.
 
 Each timing model is written in a session with only its own corner loaded,
@@ -102,25 +102,25 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 800 ps) and its static drop at the typical corner
-are listed below, from the sign-off command in run R33 (its power table, by
+are listed below, from the sign-off command in run R36 (its power table, by
 ``scripts/power_by_purpose.py``), beside release 2.0's (run R29). Each macro
 draws its Liberty power in the workload, which covers the 2.27 mW while
 accessed and 0.1 mW idle that the 1.25 GHz grade asks of the IR analysis.
 
 ==========================  ==============  ==============
-Figure                      R33, 800 ps     R29, 800 ps
+Figure                      R36, 800 ps     R29, 800 ps
 ==========================  ==============  ==============
-Total power                 58.94 mW        61.23 mW
-Energy a cycle              47.2 pJ         49.0 pJ
+Total power                 58.91 mW        61.23 mW
+Energy a cycle              47.1 pJ         49.0 pJ
 Macros (typical view)       31.69 mW        31.69 mW
-Clock network               5.49 mW         5.57 mW
-Registers                   11.75 mW        12.05 mW
-Hold-repair cells           0.38 mW         1.77 mW
+Clock network               5.48 mW         5.57 mW
+Registers                   11.71 mW        12.05 mW
+Hold-repair cells           0.40 mW         1.77 mW
 Spare cells                 0.11 mW         0.11 mW
-Leakage                     2.14 mW         2.24 mW
+Leakage                     2.13 mW         2.24 mW
 Leakage of the macros       2.06 mW         2.06 mW
 Static drop, VDD            1.26% (8.8 mV)  1.26% (8.8 mV)
-Static drop, VSS            0.98% (6.9 mV)  1.01% (7.1 mV)
+Static drop, VSS            0.98% (6.8 mV)  1.01% (7.1 mV)
 ==========================  ==============  ==============
 
 The drop is the block's own, from the M9 straps down. The core's grid and
@@ -129,12 +129,12 @@ power is the typical Liberty view's, so the macro part is an estimate. The
 power goal of the grade is at most 60.0 mW from release 2.1 on (64.0 mW for
 release 2.0).
 
-Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.75 mW by the project's
-leakage report (run R33), against 3.59 mW for release 2.0 (run R29): 0.69
+Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.73 mW by the project's
+leakage report (run R36), against 3.59 mW for release 2.0 (run R29): 0.67
 mW of standard cells from the slow Liberty (release 2.0: 1.52 mW), and the
 macros' 2.06 mW from their typical view, since the kit has no slow one. The
 real macro figure at 100 C will be higher. Of the standard cells, 55% are
-RVT (32,807, 0.07 mW), 40% LVT (23,884, 0.38 mW) and 4.8% SLVT (2,839, 0.24
+RVT (32,848, 0.07 mW), 41% LVT (24,185, 0.39 mW) and 4.2% SLVT (2,525, 0.21
 mW), after the leakage recovery's threshold swap; the clock network, the
 spare cells and the cells on port paths keep their flavours from the
 closing ECO.
@@ -146,16 +146,16 @@ closing ECO.
 all sixteen macros, at 800 ps in mode ``func`` (the 1.25 GHz grade). The
 insertion delay from the clock pin to the registers and macros in mode
 ``func`` is listed below, from the project's clock-tree check on the final
-layout of run R33 (release 2.0, run R29: 272.1 to 304.3 ps and 32.2 ps of
+layout of run R36 (release 2.0, run R29: 272.1 to 304.3 ps and 32.2 ps of
 skew at SS). The L1 and fetch trees must be built to the same insertion at
 each corner, because the port budgets below carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       267.7       290.9        313.4       45.7
-Typical    202.9       219.7        238.2       35.3
-Fast       166.6       179.5        196.0       29.4
+Slow       267.5       289.0        313.4       45.9
+Typical    202.6       217.9        235.8       33.2
+Fast       165.9       177.8        192.3       26.5
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
@@ -166,8 +166,10 @@ typical-only view.
 The port registers' clocks lie close to the mean arrival from which the port
 budgets count. Halfway between early and late arrival, the fill registers,
 the F1 registers that they feed, the W1 write registers and the macros'
-clock pins lie within 10.2 ps of it at FF and 15.5 ps at SS (``make
-register-offsets``, run R33).
+clock pins lie within 10.8 ps of it at FF and 16.1 ps at SS (``make
+register-offsets``, run R36); the latest are the fill link's payload
+registers. The sign-off command's clocks check reads the port registers
+within 23.0 ps of the mean at SS against its window of 40 ps.
 
 5. Reset and store sweep
 ========================
@@ -266,25 +268,25 @@ wire, but for ``rst_n``, which feeds the next state of the port registers
 directly (section 5) through the reset's distribution from the north edge.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block within 1.1 ps on every interface (run R33), as the *Phyllite-LPD port
-arcs* table gives in full. The longest response clock to output is 507.9 ps
-(508.5 ps in release 2.0), the longest ``scan_out`` clock to output 521.4 ps
-at ``scan_out[7]`` (513.0 ps) and the ``rst_n`` setup -30.2 ps (-28.4 ps),
+block within 0.7 ps on every interface (run R36), as the *Phyllite-LPD port
+arcs* table gives in full. The longest response clock to output is 511.0 ps
+(508.5 ps in release 2.0), the longest ``scan_out`` clock to output 504.0 ps
+at ``scan_out[10]`` (513.0 ps) and the ``rst_n`` setup -37.5 ps (-28.4 ps),
 each meeting its budget with at least 30 ps of setup slack. The core must
 apply its 5% derates to the models too, since their clock-to-output arcs
 carry none. The block asks for up to 222 ps of input hold at ``clk``
-(``scan_in``, and 207 ps at ``fill_*``), because its clock reaches the input
+(``scan_in``, and 197 ps at ``fill_*``), because its clock reaches the input
 registers about 268 to 313 ps after the edge at ``clk``. The core's tree
 must match that insertion (section 4).
 
 The fill pins' hold budget of 0 ps from the mean arrival costs about 40 ps
 of delay at the fast corner for each ``fill_data`` bit, although the fill
-link's registers lie within 10 ps of the mean (run R31): a port path counted
+link's registers lie within 11 ps of the mean (run R36): a port path counted
 from the reference register pin takes no common-path credit, so the clock's
 early-to-late spread (about 29 ps at FF) stands in full beside the
 uncertainty, the hold time and the margin. The kit's delay cells carry it in
-about 1,000 cells, 81 um2 (release 2.0: 2,388 buffers, 199 um2, about five a
-bit; run R33). A core
+about 1,100 cells, 88 um2 (release 2.0: 2,388 buffers, 199 um2, about five a
+bit; run R36). A core
 that can give the fill inputs some hold delay outside would save them.
 
 8. Test mode
@@ -292,7 +294,7 @@ that can give the fill inputs some hold delay outside would save them.
 
 Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
 100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15
-hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R33; release 1.4
+hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R36; release 1.4
 had 14 of 690 and 2 of 689, with the entry fill register on a spare flop in
 chain 13). ``lpd_scan.def`` lists every chain in its SCANCHAINS section with
 its flops in shift order, each entered at SI and left at QN. Each scan flop
@@ -310,10 +312,10 @@ SE and SI tied low (section 11).
 In mode ``func`` each chain's last flop drives its ``scan_out`` pin on the
 north edge within the 318 ps that the 455 ps output delay leaves at 800 ps.
 Since the chains are ordered after the tree, a chain may end on a flop far
-from the north edge (chain 13 on a queue entry's flop in run R33); every
+from the north edge (chain 13 on a queue entry's flop in run R36); every
 endpoint, the chain ends included, keeps at least +35.0 ps of setup by the
 flow's timing after the leakage recovery, which leaves the cells on port
-paths alone (run R33).
+paths alone (run R36).
 
 9. Store macro
 ==============
@@ -553,13 +555,13 @@ run them. On the grade's layouts:
 
 =========================  ==============  ===============  ===============  ===============
 Figure                     Trial, placed   R27, placed      R27 final        Release 2.1
-                           (run R26)                        (R29's layout)   final (R33's)
+                           (run R26)                        (R29's layout)   final (R36's)
 =========================  ==============  ===============  ===============  ===============
 Start bytes served         63 of 63        63 of 63         63 of 63         63 of 63
-Spares fitted              140             141              140              140
-NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27         25 of 27
-Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1    80.4 to 210.8
-Least slack after (ps)     15.6            2.5              18.2             0.7
+Spares fitted              140             141              140              138
+NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27         24 of 27
+Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1    84.8 to 230.6
+Least slack after (ps)     15.6            2.5              18.2             33.7
 Start bytes under 30 ps    7               6                5                not counted
 after the fix
 =========================  ==============  ===============  ===============  ===============
@@ -567,12 +569,14 @@ after the fix
 Release 2.1's fit ran on the final layout after the leakage recovery, which
 holds the fix's 63 join paths and its term's input cones at the slack that
 they had before it (at most 0.5 ps lost), so the threshold swap spends none
-of the fix's room (review PR-2). The fit takes 22 NAND2, 12 NOR2, 13 AND2, 9
-OR2, 20 AOI21, 24 OAI21, 25 NAND3 and 15 NOR3, and it meets setup with 0.7
+of the fix's room (review PR-2). The fit takes 20 NAND2, 9 NOR2, 11 AND2, 8
+OR2, 23 AOI21, 23 OAI21, 24 NAND3 and 20 NOR3, and it meets setup with 33.7
 ps to spare at its worst start byte, against 18.2 ps on release 2.0's
-layout. Which path of the fitted fix sets the 0.7 ps was not traced; the
-stage held the joins and the term inputs' cones, and the layout under them
-is new. The fit holds at 800 ps, narrowly.
+layout. The fit chooses, among the ways that keep setup at 0 ps or more,
+the one with the fewest spare cells, so the least slack after it is that
+choice's and not the room left: the best way of every start byte keeps at
+least 67.1 ps (run R36). R33's layout read 0.7 ps at start byte 12, whose
+chosen way crossed two clusters and whose best way kept 75.7 ps.
 
 On the final layout the fix takes 24 NAND2, 11 NOR2, 11 AND2, 6 OR2, 23
 AOI21, 21 OAI21, 27 NAND3 and 17 NOR3 of the 27 clusters in reach, and the

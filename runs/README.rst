@@ -64,6 +64,8 @@ R32  0c3dc22  closing ECO      +53.0           0         +11.0 (fast)   0 edges 
 R32  6936f83  closing ECO      +34.1           0         +10.3 (fast)   0 edges   0             9,246
 R33  2251c19  sign-off         +35.7           0         +12.1 (fast)   5 edges   0             9,247
 R34  18bfb92  closing ECO      +57.6           0         +13.0 (fast)   0 edges   0             9,251
+R35  5cd8600  leakage, halt    +34.9           0         +12.3 (fast)   0 edges   0             9,251
+R36  8da0507  sign-off         +38.0           0         +12.1 (fast)   0 edges   0 (0 deck)    9,251
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -140,6 +142,10 @@ The records are listed below.
   leakage recovery's fixes.
 - ``r34_channel_m7.rst``: M7 at full capacity across the pin channels, the
   flow through the closing ECO.
+- ``r36_power_signoff_head.rst``: R35, a fresh clone stopped by the leakage
+  recovery's own check and its cause, and R36, the whole sign-off run of
+  the head from a fresh clone, with the fill registers' target missed and
+  R33's figure for it corrected.
 
 3. RTL freeze
 =============

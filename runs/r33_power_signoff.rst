@@ -128,8 +128,8 @@ Hold-repair power (mW, sign-off table)     1.773               0.382 (21.5%)
 Fill registers from the fill pins          2,388               1,000
 Scan links, cells and area (um2)           1,155, 88.22        234, 14.04 (15.9%)
 Macro write data, both classes             461                 286
-Fill registers' clock at FF, middle,       -7.7 to +6.6        -5.0 to +9.1
-from the reference (ps)
+Fill registers' clock at FF, middle,       -7.7 to +6.6        -5.0 to +10.2
+from the reference (ps)                                        (corrected)
 F1 registers at FF (ps)                    -8.3 to -0.5        -6.0 to +2.0
 Standard-cell leakage at SS 100 C (mW)     1.524               0.690 (1.509
                                                                before the swap)
@@ -161,3 +161,8 @@ at FF at +10.4 ps with sign-off's extraction, and the single-corner check
 The register offsets of the fill, F1 and W1 groups and the macros' clock
 pins lie within 10.2 ps of the reference at FF and 15.5 ps at SS (``make
 register-offsets`` on this run's extraction).
+
+Correction (R36's record): this record first gave the fill registers as
+-5.0 to +9.1 ps, the four data segments alone. The payload registers behind
+the payload gate lay at +5.0 to +10.2 ps, so the target of 10 ps was missed
+by 0.2 ps on this layout, not met.
