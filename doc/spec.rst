@@ -278,6 +278,16 @@ SLVT for most of them for their drive, and the closing ECO swaps each back
 to its LVT twin before its constraints are read. Every gate's enable keeps
 over 100 ps of setup at SS as LVT (run R31).
 
+The port budgets count from the registers' mean arrival, so a port
+register clocked late needs hold delay on its input for every ps. After
+the tree, the clock leaves of the registers that capture from the fill
+ports are sized up within the tree's own buffers, or the buffer above them,
+while their registers lie more than 4 ps after the mean at FF and the step
+brings the leaves under the same driver nearer that bound; no register
+changes its leaf or gate. The fill registers then lie within 10 ps of the
+mean at FF (-5.2 to +7.5 ps, run R37, against +10.8 ps without it in run
+R36).
+
 Every functional flop is a scan flop on one of sixteen chains of equal
 length (13 of 690 flops and 3 of 689). The chains take their regions of the
 core after the first global placement, and are ordered once the clock tree

@@ -95,6 +95,13 @@ export LPD_CLOCK_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASA
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                  -buf_list {$(LPD_CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
                                  $(PNR_CTS_ARGS)
+# Leaves of the registers that capture from the fill ports are sized up
+# after the tree while they lie more than 4 ps after the registers' mean
+# arrival at FF (flow/port_leaves.tcl). The bound leaves room for the 1 to 2
+# ps that routing moves a leaf's arrival, inside release 2.1's target of
+# 10 ps between the fill registers and the reference arrival.
+export LPD_PORT_LEAF_PORTS     = fill_*
+export LPD_PORT_LEAF_LATE      = 4
 export PRE_CTS_TCL             = $(FLOW_SOURCE)/cts.tcl
 export POST_CTS_TCL            = $(FLOW_SOURCE)/post_cts.tcl
 

@@ -114,7 +114,8 @@ check-floorplan: place
 # Wall time and peak memory of a whole stage, beside its logs
 STAGE_CLOCK    = env time -o $(FLOW_LOGS)/$@.time -f '$@: elapsed %e s, peak memory %M KB'
 
-CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/stage_report.tcl tools/pnr.mk
+CTS_INPUTS     = flow/cts.tcl flow/post_cts.tcl flow/repair.tcl flow/scan_reorder.tcl flow/port_leaves.tcl \
+                 flow/stage_report.tcl tools/pnr.mk
 
 # A latency left on a clock pin after the tree would time its registers as
 # ideal in every later stage.

@@ -53,6 +53,11 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
+# Clock leaves of the fill port registers sized to the mean arrival, before
+# hold repair pads their inputs
+source [file join [file dirname [info script]] port_leaves.tcl]
+estimate_parasitics -placement
+
 # Setup and hold repair
 repair_timing_helper
 detailed_placement
