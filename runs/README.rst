@@ -66,6 +66,7 @@ R33  2251c19  sign-off         +35.7           0         +12.1 (fast)   5 edges 
 R34  18bfb92  closing ECO      +57.6           0         +13.0 (fast)   0 edges   0             9,251
 R35  5cd8600  leakage, halt    +34.9           0         +12.3 (fast)   0 edges   0             9,251
 R36  8da0507  sign-off         +38.0           0         +12.1 (fast)   0 edges   0 (0 deck)    9,251
+R37  5e57e28  leakage stage    +35.0           0         +12.3 (fast)   1 edge    0             9,268
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -146,6 +147,9 @@ The records are listed below.
   recovery's own check and its cause, and R36, the whole sign-off run of
   the head from a fresh clone, with the fill registers' target missed and
   R33's figure for it corrected.
+- ``r37_fill_port_leaves.rst``: the clock leaves of the fill port registers
+  sized up after the tree, the two forms dropped before it, and the flow
+  through the leakage recovery with the register offsets.
 
 3. RTL freeze
 =============
