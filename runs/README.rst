@@ -67,6 +67,7 @@ R34  18bfb92  closing ECO      +57.6           0         +13.0 (fast)   0 edges 
 R35  5cd8600  leakage, halt    +34.9           0         +12.3 (fast)   0 edges   0             9,251
 R36  8da0507  sign-off         +38.0           0         +12.1 (fast)   0 edges   0 (0 deck)    9,251
 R37  5e57e28  leakage stage    +35.0           0         +12.3 (fast)   1 edge    0             9,268
+R38  69cc511  sign-off         +36.8           0         +11.4 (fast)   1 edge    0 (0 deck)    9,268
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -148,8 +149,9 @@ The records are listed below.
   the head from a fresh clone, with the fill registers' target missed and
   R33's figure for it corrected.
 - ``r37_fill_port_leaves.rst``: the clock leaves of the fill port registers
-  sized up after the tree, the two forms dropped before it, and the flow
-  through the leakage recovery with the register offsets.
+  sized up after the tree, the two forms dropped before it, the flow
+  through the leakage recovery with the register offsets (R37), and the
+  whole sign-off run of that head from a fresh clone (R38).
 
 3. RTL freeze
 =============

@@ -1,6 +1,6 @@
-=====================================================
-R37: clock leaves of the fill port registers sized up
-=====================================================
+=============================================================
+R37 and R38: clock leaves of the fill port registers sized up
+=============================================================
 
 R36's layout missed release 2.1's target on the fill registers' clock at FF
 by 0.8 ps (``runs/r36_power_signoff_head.rst``): the payload registers
@@ -86,3 +86,49 @@ free tracks under the reserve, and detailed routing ends with 0
 violations. The sized leaves stand 80 um or more from it.
 The edge stands in ``signoff/pending`` (``flow_grt_overflow``), and the
 target of no overflow is open again on this layout.
+
+3. R38: whole sign-off run of the head
+======================================
+
+R38, a fresh clone of commit 69cc511 (the change of R37 and its record),
+with an empty build folder and an empty home, ran ``make signoff`` with
+``--record`` (8 flow threads, ``-j 4``) in 86 minutes. Its final DEF equals
+R37's byte for byte. The command's verdict::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lpd_1g25: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks before it passed, the flow check with the listed
+M4 edge open. ``runs/signoff.csv`` holds R38's figures.
+
+=========================================  ==================  ==================
+Figure                                     R36                 R38
+=========================================  ==================  ==================
+Setup at SS, TT, FF, sign-off (ps)         +38.0, +121.3,      +36.8, +121.9,
+                                           +154.3              +152.8
+Hold at FF, TT, SS, sign-off (ps)          +12.1, +17.4,       +11.4, +14.5,
+                                           +16.9               +14.6
+Power, workload, typical (mW)              58.91               59.17
+Leakage, typical (mW)                      2.134               2.154
+Clock network power (mW)                   5.48                5.50
+Static drop, VDD and VSS                   1.26%, 0.98%        1.26%, 0.98%
+Clock skew, sign-off (ps)                  45.0                41.4
+Port registers from the mean, SS (ps)      23.0                17.6
+Hold-repair cells, area (um2), power (mW)  2,106, 152.64,      2,106, 152.51,
+                                           0.397               0.384
+Fill registers from the fill pins          1,109               974
+Scan links, cells and area (um2)           231, 13.87          237, 14.08
+Fill registers' clock at FF (ps)           -4.7 to +10.8       -5.2 to +7.5
+Standard-cell leakage at SS 100 C (mW)     0.672               0.817
+SLVT share of standard cells               4.24%               7.65%
+Clock insertion and skew at SS, own (ps)   267.5 to 313.4,     271.1 to 313.8,
+                                           45.9                42.7
+Overflowing gcell edges                    0                   1 (M4), listed
+Standard cells, area (um2)                 59,558, 9,251.2     59,635, 9,267.7
+=========================================  ==================  ==================
+
+Against release 2.0 (R29, R31), R38's hold-repair cells are 43.0%, 38.0%
+and 21.7% of its count, area and power, and its scan-link hold area 16.0%.
+Every target of release 2.1 stands met on R38's layout but the one of no
+global-route overflow.
