@@ -125,6 +125,8 @@ SLVT share of standard cells               4.24%               7.65%
 Clock insertion and skew at SS, own (ps)   267.5 to 313.4,     271.1 to 313.8,
                                            45.9                42.7
 Overflowing gcell edges                    0                   1 (M4), listed
+Decode fix 0F 0E on the final layout       138 spares, least   139 spares, least
+                                           +33.7 ps after      +79.7 ps after
 Standard cells, area (um2)                 59,558, 9,251.2     59,635, 9,267.7
 =========================================  ==================  ==================
 
