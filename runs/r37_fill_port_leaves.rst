@@ -134,3 +134,15 @@ Against release 2.0 (R29, R31), R38's hold-repair cells are 43.0%, 38.0%
 and 21.7% of its count, area and power, and its scan-link hold area 16.0%.
 Every target of release 2.1 stands met on R38's layout but the one of no
 global-route overflow.
+
+4. Trial on the M4 edge
+=======================
+
+On R37's tree-stage database, global routing with M4's reserve lowered
+from a quarter to a tenth over the rows of the two pin channels (x 69.9 to
+80.8 um and 118.6 to 129.5 um) still left one M4 edge over its adjusted
+capacity, one gcell higher (x 117.4 to 119.7 um, y 84.4 to 86.6 um). The
+edge's gcell straddles the channel's west border at x 118.6 um, half over
+lane 2's macro, as the M6 edges of R27 and R29 did before M6 was freed
+across the channels. The trial was stopped after global routing and is not
+in the flow.
