@@ -76,7 +76,7 @@ release 1.3 until a configuration packet sets it.
 
 The store has 1,024 slots of four 64-bit vectors, one for each entry. It is
 organised as four line banks (``slot[1:0]``) of 256 rows (``slot[9:2]``).
-The write queue holds 20 lines between acceptance and commit.
+The write queue holds 16 lines between acceptance and commit.
 
 3. Fill link
 ============
@@ -90,13 +90,14 @@ slot, mode, entry valids, entry offsets and data are taken at edge a. The
 line is decoded under its own mode and the configuration in force at edge a,
 and its vectors are written to its slot at its commit, which acknowledges it.
 
-``fill_ready`` is a register. It is high only when the write queue has a free
-entry for a line that could complete in the next cycle, counting the line that
-may complete at the edge where ``fill_ready`` itself is registered. The west
-side may hold ``fill_valid`` high with changing contents while ``fill_ready``
-is low, and a beat completes only with both high. At 32 offsets per cycle a
-line occupies the decoders for two cycles, so ``fill_ready`` is low in the
-cycle after a line completes.
+``fill_ready`` is a register. After the sweep it is high exactly when the
+write queue has a free entry for a line that could complete in the next cycle,
+counting the line that may complete at the edge where ``fill_ready`` itself is
+registered and the entry that a commit frees at that edge. The west side may
+hold ``fill_valid`` high with changing contents while ``fill_ready`` is low,
+and a beat completes only with both high. At 32 offsets per cycle a line
+occupies the decoders for two cycles, so ``fill_ready`` is low in the cycle
+after a line completes (a packet does not lower it).
 
 Entry k of a line is the offset in ``fill_entry_offset[6k+5:6k]`` when
 ``fill_entry_valid[k]`` is set. Two entries may name the same offset and then
@@ -136,18 +137,36 @@ queue entry.
 3.3 Acknowledge
 ---------------
 
-A commit writes the line's four vectors into its slot and registers the
-acknowledge at the same edge. ``fill_ack_valid`` is then high for one cycle
-with the slot and, for each entry k, the spill-in valid and offset of that
-entry. An entry that was not valid gives a zero vector and spill valid 0.
-A spill offset whose valid is 0 reads 0. The
-acknowledge has no back-pressure. Acknowledges follow commit order. Lines of
-one bank commit in the order in which they completed. Lines of different banks
-may commit in any order. At most one line commits in a cycle.
+A line commits at the edge that registers its acknowledge, and at most one
+line commits in a cycle. ``fill_ack_valid`` is then high for one cycle with
+the slot and, for each entry k, the spill-in valid and offset of that entry.
+An entry that was not valid gives a zero vector and spill valid 0. A spill
+offset whose valid is 0 reads 0. The acknowledge has no back-pressure. Lines
+of one bank commit in the order in which they completed. Lines of different
+banks may commit in any order.
+
+The line's four vectors are written into its slot at its commit edge or
+before it. Until the commit the line is in flight (section 4), so lookups of
+its slot miss and an earlier write is not seen at the ports.
 
 A line that completes at edge a commits at edge a + 8 at the earliest (at
-a + 9 at 32 offsets per cycle). It commits later when its bank is taken by
-lookups or an older line of another bank commits first.
+a + 9 at 32 offsets per cycle). Its commit follows from the rules below,
+which give every commit edge. A line is ready from the cycle that ends at edge
+a + 7 (a + 8 at 32 offsets per cycle) until it is chosen.
+
+- In each cycle the write queue chooses the oldest ready line of each bank
+  whose older lines have all been chosen, its head, in every bank that no
+  lookup holds. A lookup holds its bank in the cycle after the edge that
+  registers it, when it will not miss by section 6 (after S, with the enable
+  set and its slot out of flight).
+- At most three lines are chosen in a cycle. When the heads of all four banks
+  are free, the youngest of them waits.
+- A line chosen in the cycle that ends at edge c is written at edge c + 1.
+- At each edge the oldest line that was chosen at an earlier edge and has not
+  committed commits.
+
+Lines therefore commit in completion order unless a lookup holds one of them
+back.
 
 4. Lookup
 =========
@@ -222,7 +241,7 @@ Two lines, same slot                        both commit in completion order, and
                                             lookup misses while either is in flight
 Two lines, same bank                        commit in completion order
 Lookup and write, same bank                 the lookup wins the bank; a lookup that will miss gives the bank up;
-                                            a write already chosen commits one edge before the next read
+                                            a write already chosen is written one edge before the next read
 Lookup and store sweep                      a lookup registered before S misses and reads no macro
 Configuration packet and lines in flight    lines keep the configuration in force when they completed; a
                                             packet that changes policy or entry fill between two lines gives
@@ -321,18 +340,16 @@ The opcode tables follow in the next section.
 9. Throughput and latency
 =========================
 
-The engine accepts one line per cycle and answers one lookup per cycle when
-lines and lookups use different banks in every cycle. Every response comes
-four cycles after its request, one less than the five cycles allowed. The
-queue depth of 20 covers lines that lookups hold back. Lookups and lines may
-swap banks at any edge. At a swap the lines of the new lookup bank that are
-still queued (up to six) are held, and six write cycles pass with no line
-ready, so the queue then carries about six lines more than at a steady state
-of about seven. At the next swap the held lines are released while the lines
-of the new bank are held. Twenty entries keep ``fill_ready`` high through such
-swaps, which the testbench's workload run includes, as long as the lookups do
-not name slots in flight. A lookup that misses in flight gives its bank up,
-and held lines then take commit cycles that the stream of the other bank
-needed. A legal but adversarial pattern (lookups that take a bank in every
-cycle while lines wait for it) can still fill the queue and lower
-``fill_ready``.
+The engine accepts one line per cycle and answers one lookup per cycle
+whenever lines and lookups use different banks in every cycle and no lookup
+names a slot in flight. Lookups and lines may swap banks at any edge, in any
+order of banks. Every response comes four cycles after its request, one less
+than the five cycles allowed.
+
+Lines that lookups hold back in their bank are written as soon as the lookups
+leave it, beside the lines of the other free banks, since the queue writes up
+to three lines a cycle. One commit a cycle keeps pace with the one line a
+cycle that completes, and 16 entries hold every line between acceptance and
+commit under every such pattern (the datasheet derives the depth). A lookup
+that misses because its slot is in flight gives its bank up, so it never
+delays a line.

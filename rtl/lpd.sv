@@ -147,9 +147,9 @@ module lpd import lpd_pkg::*; (
   logic [SLOT_BITS-1:0]                          l0_slot;
   logic                                          l0_take;
   logic                                          l0_in_flight;
-  logic                                          w1_valid;
-  logic [SLOT_BITS-1:0]                          w1_slot;
-  logic [ENTRIES-1:0][LINE_BYTES-1:0]            w1_vector;
+  logic [WRITE_PORTS-1:0]                        w1_valid;
+  logic [WRITE_PORTS-1:0][SLOT_BITS-1:0]         w1_slot;
+  logic [WRITE_PORTS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] w1_vector;
   logic                                          l1_read;
   logic [SLOT_BITS-1:0]                          l1_slot;
   logic [BANKS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] read_data;

@@ -27,8 +27,9 @@ package lpd_pkg;
   localparam int ROWS          = 256;
   localparam int ROW_BITS      = 8;
   localparam int SPILL_BITS    = 4;
-  localparam int QUEUE_ENTRIES = 20;
-  localparam int QUEUE_INDEX_BITS = 5;
+  localparam int WRITE_PORTS   = 3;
+  localparam int QUEUE_ENTRIES = 16;
+  localparam int QUEUE_INDEX_BITS = 4;
 
   // Reset
   localparam int RESET_MIN_CYCLES = 4;

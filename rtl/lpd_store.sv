@@ -7,10 +7,10 @@ module lpd_store import lpd_pkg::*; (
   input  logic                                          reset,
   input  logic                                          scan_enable,
 
-  // W1 write
-  input  logic                                          w1_valid,
-  input  logic [SLOT_BITS-1:0]                          w1_slot,
-  input  logic [ENTRIES-1:0][LINE_BYTES-1:0]            w1_vector,
+  // W1 writes, on distinct banks
+  input  logic [WRITE_PORTS-1:0]                        w1_valid,
+  input  logic [WRITE_PORTS-1:0][SLOT_BITS-1:0]         w1_slot,
+  input  logic [WRITE_PORTS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] w1_vector,
 
   // L1 read
   input  logic                                          l1_read,
@@ -47,19 +47,28 @@ module lpd_store import lpd_pkg::*; (
   // Banks
   // ---------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0][LINE_BYTES-1:0] lane_data;
-
-  // The sweep writes zero through the same data pins
-  assign lane_data = w1_vector & {(ENTRIES * LINE_BYTES){!sweep_active}};
-
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic                write_bank;
-    logic                read_bank;
-    logic                chip_enable;
-    logic                write_enable;
-    logic [ROW_BITS-1:0] address;
+    logic [WRITE_PORTS-1:0]             port_hit;
+    logic                               write_bank;
+    logic                               read_bank;
+    logic                               chip_enable;
+    logic                               write_enable;
+    logic [ROW_BITS-1:0]                address;
+    logic [ROW_BITS-1:0]                write_row;
+    logic [ENTRIES-1:0][LINE_BYTES-1:0] lane_data;
 
-    assign write_bank   = w1_valid & (w1_slot[BANK_BITS-1:0] == BANK_BITS'(b));
+    // The sweep writes zero through the same data pins
+    always_comb begin
+      write_row = '0;
+      lane_data = '0;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        port_hit[p] = w1_valid[p] & (w1_slot[p][BANK_BITS-1:0] == BANK_BITS'(b)) & !sweep_active;
+        write_row   = write_row | (w1_slot[p][SLOT_BITS-1:BANK_BITS] & {ROW_BITS{port_hit[p]}});
+        lane_data   = lane_data | (w1_vector[p] & {(ENTRIES * LINE_BYTES){port_hit[p]}});
+      end
+    end
+
+    assign write_bank   = |port_hit;
     assign read_bank    = l1_read & (l1_slot[BANK_BITS-1:0] == BANK_BITS'(b));
     assign chip_enable  = sweep_active | write_bank | read_bank;
     assign write_enable = sweep_active | write_bank;
@@ -68,7 +77,7 @@ module lpd_store import lpd_pkg::*; (
       if (sweep_active) begin
         address = sweep_row;
       end else if (write_bank) begin
-        address = w1_slot[SLOT_BITS-1:BANK_BITS];
+        address = write_row;
       end else begin
         address = l1_slot[SLOT_BITS-1:BANK_BITS];
       end

@@ -30,10 +30,10 @@ module lpd_write_queue import lpd_pkg::*; #(
   input  logic                                  l0_take,
   output logic                                  l0_in_flight,
 
-  // W1 to the store
-  output logic                                  w1_valid,
-  output logic [SLOT_BITS-1:0]                  w1_slot,
-  output logic [ENTRIES-1:0][LINE_BYTES-1:0]    w1_vector,
+  // W1 to the store, one line per write port
+  output logic [WRITE_PORTS-1:0]                        w1_valid,
+  output logic [WRITE_PORTS-1:0][SLOT_BITS-1:0]         w1_slot,
+  output logic [WRITE_PORTS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] w1_vector,
 
   // Acknowledge
   output logic                                  fill_ack_valid,
@@ -80,7 +80,7 @@ module lpd_write_queue import lpd_pkg::*; #(
     end
   end
 
-  // Free entries, counting the one that a commit frees at this edge
+  // Free entries, counting the one that an acknowledge frees at this edge
   always_comb begin
     free_count = '0;
     for (int i = 0; i < Q; i++) begin
@@ -88,7 +88,7 @@ module lpd_write_queue import lpd_pkg::*; #(
     end
   end
 
-  assign available       = free_count + {{INDEX_BITS{1'b0}}, w1_valid};
+  assign available       = free_count + {{INDEX_BITS{1'b0}}, |acknowledge};
   assign queue_space_one = available > {{INDEX_BITS{1'b0}}, allocating};
   assign queue_space_two = available > {{INDEX_BITS{1'b0}}, allocating} + 1'b1;
 
@@ -98,6 +98,7 @@ module lpd_write_queue import lpd_pkg::*; #(
 
   logic [Q-1:0] write;
   logic [Q-1:0] pick;
+  logic [Q-1:0] acknowledge;
 
   always_comb begin
     for (int i = 0; i < Q; i++) begin
@@ -105,7 +106,8 @@ module lpd_write_queue import lpd_pkg::*; #(
     end
   end
 
-  // A chosen entry always commits at the next edge
+  // A chosen entry is written to the store at the next edge and stays in
+  // flight until its acknowledge
   always_ff @(posedge clk) begin
     for (int i = 0; i < Q; i++) begin
       if (reset) begin
@@ -116,11 +118,11 @@ module lpd_write_queue import lpd_pkg::*; #(
         entry_valid[i]  <= 1'b1;
         entry_chosen[i] <= 1'b0;
         entry_ready[i]  <= 1'b0;
-      end else if (entry_chosen[i]) begin
+      end else if (acknowledge[i]) begin
         entry_valid[i]  <= 1'b0;
         entry_chosen[i] <= 1'b0;
       end else begin
-        entry_chosen[i] <= pick[i];
+        entry_chosen[i] <= entry_chosen[i] | pick[i];
         entry_ready[i]  <= entry_ready[i] | write[i];
       end
     end
@@ -207,12 +209,19 @@ module lpd_write_queue import lpd_pkg::*; #(
   // Write choice
   // ---------------------------------------------------------------------------
 
+  localparam int P = WRITE_PORTS;
+
   logic [Q-1:0]         candidate;
   logic [BANKS-1:0]     older_candidate [Q];
   logic [BANK_BITS-1:0] entry_bank      [Q];
   logic [BANKS-1:0]     lookup_bank;
-  logic [Q-1:0]         first;
-  logic [Q-1:0]         around;
+  logic [Q-1:0]         head;
+  logic [Q-1:0]         outside;
+  logic [BANK_BITS-1:0] older_free      [Q];
+  logic [BANK_BITS-1:0] older_around    [Q];
+  logic [P-1:0][Q-1:0]  rank_free;
+  logic [P-1:0][Q-1:0]  rank_around;
+  logic [P-1:0][Q-1:0]  port_pick;
 
   always_comb begin
     for (int i = 0; i < Q; i++) begin
@@ -221,8 +230,8 @@ module lpd_write_queue import lpd_pkg::*; #(
   end
 
   // Lines reach F6 in acceptance order, so an older pending line of the same
-  // bank is always ready as well. The oldest ready line of a bank that the
-  // lookup leaves free therefore never passes an older line of its bank.
+  // bank is always ready as well. The oldest ready line of each bank, its
+  // head, therefore never passes an older line of its bank.
   assign candidate = entry_valid & ~entry_chosen & entry_ready;
 
   always_comb begin
@@ -236,76 +245,114 @@ module lpd_write_queue import lpd_pkg::*; #(
     end
   end
 
-  // Oldest ready line, and the oldest ready line outside the lookup's bank.
-  // Whether the lookup takes its bank is known late, so it only selects.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       lookup_bank[b] = l0_slot[BANK_BITS-1:0] == BANK_BITS'(b);
     end
   end
 
+  // The heads are ranked by age, with and without the lookup's bank. Port p
+  // takes the head of rank p. Whether the lookup takes its bank is known
+  // late, so it only selects between the two rankings.
   always_comb begin
     for (int i = 0; i < Q; i++) begin
-      first[i]  = candidate[i] & !(|older_candidate[i]);
-      around[i] = candidate[i] & !lookup_bank[entry_bank[i]] & (&(lookup_bank | ~older_candidate[i]));
+      head[i]         = candidate[i] & !older_candidate[i][entry_bank[i]];
+      outside[i]      = !lookup_bank[entry_bank[i]];
+      older_free[i]   = '0;
+      older_around[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (BANK_BITS'(b) != entry_bank[i]) begin
+          older_free[i]   = older_free[i] + BANK_BITS'(older_candidate[i][b]);
+          older_around[i] = older_around[i] + BANK_BITS'(older_candidate[i][b] & !lookup_bank[b]);
+        end
+      end
+      for (int p = 0; p < P; p++) begin
+        rank_free[p][i]   = head[i] & (older_free[i] == BANK_BITS'(p));
+        rank_around[p][i] = head[i] & outside[i] & (older_around[i] == BANK_BITS'(p));
+      end
     end
   end
 
-  assign pick = l0_take ? around : first;
+  always_comb begin
+    pick = '0;
+    for (int p = 0; p < P; p++) begin
+      port_pick[p] = l0_take ? rank_around[p] : rank_free[p];
+      pick         = pick | port_pick[p];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // W1
   // ---------------------------------------------------------------------------
 
-  logic [SLOT_BITS-1:0]                 w1_slot_next;
-  logic [ENTRIES-1:0][LINE_BYTES-1:0]   w1_vector_next;
-  logic [ENTRIES-1:0]                   w1_spill_valid_next;
-  logic [ENTRIES-1:0][SPILL_BITS-1:0]   w1_spill_offset_next;
-  logic [ENTRIES-1:0]                   w1_spill_valid;
-  logic [ENTRIES-1:0][SPILL_BITS-1:0]   w1_spill_offset;
+  for (genvar p = 0; p < P; p++) begin : g_port
+    logic [SLOT_BITS-1:0]               slot_next;
+    logic [ENTRIES-1:0][LINE_BYTES-1:0] vector_next;
 
-  always_comb begin
-    w1_slot_next         = '0;
-    w1_vector_next       = '0;
-    w1_spill_valid_next  = '0;
-    w1_spill_offset_next = '0;
-    for (int i = 0; i < Q; i++) begin
-      w1_slot_next         = w1_slot_next | (entry_slot[i] & {SLOT_BITS{pick[i]}});
-      w1_vector_next       = w1_vector_next | (entry_vector[i] & {(ENTRIES * LINE_BYTES){pick[i]}});
-      w1_spill_valid_next  = w1_spill_valid_next | (entry_spill_valid[i] & {ENTRIES{pick[i]}});
-      w1_spill_offset_next = w1_spill_offset_next | (entry_spill_offset[i] & {(ENTRIES * SPILL_BITS){pick[i]}});
+    always_comb begin
+      slot_next   = '0;
+      vector_next = '0;
+      for (int i = 0; i < Q; i++) begin
+        slot_next   = slot_next | (entry_slot[i] & {SLOT_BITS{port_pick[p][i]}});
+        vector_next = vector_next | (entry_vector[i] & {(ENTRIES * LINE_BYTES){port_pick[p][i]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        w1_valid[p] <= 1'b0;
+      end else begin
+        w1_valid[p] <= |port_pick[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      w1_slot[p]   <= slot_next;
+      w1_vector[p] <= vector_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      w1_valid <= 1'b0;
-    end else begin
-      w1_valid <= |pick;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    w1_slot         <= w1_slot_next;
-    w1_vector       <= w1_vector_next;
-    w1_spill_valid  <= w1_spill_valid_next;
-    w1_spill_offset <= w1_spill_offset_next;
-  end
-
   // ---------------------------------------------------------------------------
-  // Commit acknowledge
+  // Acknowledge
   // ---------------------------------------------------------------------------
 
+  // The oldest written line is acknowledged at the edge that ends its first
+  // cycle in W1 or later, one line a cycle
+  logic [Q-1:0]                       older_chosen;
   logic                               ack_next;
+  logic [SLOT_BITS-1:0]               ack_slot_next;
+  logic [ENTRIES-1:0]                 ack_spill_valid_next;
+  logic [ENTRIES-1:0][SPILL_BITS-1:0] ack_spill_offset_next;
   logic [ENTRIES-1:0][SPILL_BITS-1:0] ack_spill_offset;
 
-  assign ack_next = rst_n & w1_valid;
+  always_comb begin
+    for (int i = 0; i < Q; i++) begin
+      older_chosen[i] = 1'b0;
+      for (int j = 0; j < Q; j++) begin
+        older_chosen[i] = older_chosen[i] | (entry_chosen[j] & older[j][i]);
+      end
+      acknowledge[i] = entry_valid[i] & entry_chosen[i] & !older_chosen[i];
+    end
+  end
+
+  always_comb begin
+    ack_slot_next         = '0;
+    ack_spill_valid_next  = '0;
+    ack_spill_offset_next = '0;
+    for (int i = 0; i < Q; i++) begin
+      ack_slot_next         = ack_slot_next | (entry_slot[i] & {SLOT_BITS{acknowledge[i]}});
+      ack_spill_valid_next  = ack_spill_valid_next | (entry_spill_valid[i] & {ENTRIES{acknowledge[i]}});
+      ack_spill_offset_next = ack_spill_offset_next | (entry_spill_offset[i] & {(ENTRIES * SPILL_BITS){acknowledge[i]}});
+    end
+  end
+
+  assign ack_next = rst_n & |acknowledge;
 
   always_ff @(posedge clk) begin
     fill_ack_valid       <= ack_next;
-    fill_ack_slot        <= w1_slot & {SLOT_BITS{ack_next}};
-    fill_ack_spill_valid <= w1_spill_valid & {ENTRIES{ack_next}};
-    ack_spill_offset     <= w1_spill_offset & {(ENTRIES * SPILL_BITS){ack_next}};
+    fill_ack_slot        <= ack_slot_next & {SLOT_BITS{ack_next}};
+    fill_ack_spill_valid <= ack_spill_valid_next & {ENTRIES{ack_next}};
+    ack_spill_offset     <= ack_spill_offset_next & {(ENTRIES * SPILL_BITS){ack_next}};
   end
 
   // Spill offsets stop at 14, so the upper bits of each field are tied low
