@@ -462,10 +462,10 @@ under 1% of their delay in wires, and the queue's pick 21 (run R26). At 800
 ps these cones need faster cells, not shorter wires or another stage split,
 since F1 to F2, F2 to F3 and F3 to the chains are all deep. The layout is
 therefore closed with LVT as the base flavour, and timing repair swaps a
-cell on a failing path to the SLVT cell of the same function and size, aimed
-at 40 ps of setup slack through placement, the tree and global routing and
-at 37 ps in the closing ECO on the routed database, whose new wires and
-sign-off's extraction take up to 2 ps of it. The clock network stays LVT
+cell on a failing path to the SLVT cell of the same function and size. The
+setup repair aims at 0 ps after placement, at 40 ps after the tree and after
+global routing, and at 37 ps in the closing ECO on the routed database, whose
+new wires and sign-off's extraction take up to 2 ps of it. The clock network stays LVT
 (section 9).
 
 Hold repair keeps 10 ps at FF after the tree and after global routing, and

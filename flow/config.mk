@@ -110,9 +110,10 @@ export POST_CTS_TCL            = $(FLOW_SOURCE)/post_cts.tcl
 # there instead.
 export SKIP_CTS_REPAIR_TIMING  = 1
 export LPD_SDC_FILE            = $(SYNTH_SDC)
-# Placement and the tree's repair aim 40 ps above the specification's
-# 30 ps setup margin's floor to cover the routes to come (run R26: a 10 ps
-# aim ended at +18.8 ps after routing).
+# The repairs after the tree and after global routing aim at 40 ps, above
+# the specification's 30 ps floor, to cover the routes to come (run R26: a
+# 10 ps aim ended at +18.8 ps after routing). Placement's repair takes no
+# margin and aims at 0 ps.
 export SETUP_SLACK_MARGIN      = 40
 export HOLD_SLACK_MARGIN       = 10
 # Hold repair alone may use the kit's delay cells (flow/repair.tcl)

@@ -27,9 +27,10 @@ R26 left 17 endpoints under the specification's 30 ps, in four classes:
   the distribution; no exception against the locked budgets.
 - The queue's pick (+30.6 ps): 21 levels. Fix: as for the decode.
 - All classes: the flow aimed at 10 ps of setup slack, and routing left
-  R26 about 8 ps above that. The aim of placement and the tree's repair is
-  now 40 ps, and the closing ECO repairs setup to 35 ps on the extracted
-  routed database before its hold repair.
+  R26 about 8 ps above that. The aim of the repairs after the tree and after
+  global routing is now 40 ps (placement's stays at 0 ps, see the correction
+  below), and the closing ECO repairs setup to 35 ps on the extracted routed
+  database before its hold repair.
 
 2. Result
 =========
@@ -79,10 +80,14 @@ taken back later), the tree's repair (4,090) and the global route's repair
 below R26's, since SLVT cells let repair drop buffers and upsizing.
 
 The placed layout read worse than R26's (-19.1 ps with ideal clocks, 248
-endpoints under 30 ps), because placement's repair now aims at 40 ps and
-gives up early where the gain cost area; the repairs of the tree and of the
-global route then closed it. Judging this attempt at placement alone would
-have rejected it.
+endpoints under 30 ps); the repairs of the tree and of the global route then
+closed it. Judging this attempt at placement alone would have rejected it.
+
+Correction: this record first gave the cause as placement's repair aiming at
+40 ps and giving up early. Placement's repair takes no setup margin and aims
+at 0 ps (the 40 ps aim reaches only the repairs after the tree and after
+global routing), so that cause was never applied and the placed figure
+stays unexplained.
 
 The port paths that R26 read as weak: ``rst_n`` +60.6 ps (to
 ``u_fill.f0_packet``), ``scan_out[13]`` +70.2 ps (the worst chain end), the
