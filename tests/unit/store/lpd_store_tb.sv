@@ -15,9 +15,9 @@ module lpd_store_tb;
   logic                                          clk = 1'b0;
   logic                                          reset;
   logic                                          scan_enable;
-  logic                                          w1_valid;
-  logic [SLOT_BITS-1:0]                          w1_slot;
-  logic [ENTRIES-1:0][LINE_BYTES-1:0]            w1_vector;
+  logic [WRITE_PORTS-1:0]                        w1_valid;
+  logic [WRITE_PORTS-1:0][SLOT_BITS-1:0]         w1_slot;
+  logic [WRITE_PORTS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] w1_vector;
   logic                                          l1_read;
   logic [SLOT_BITS-1:0]                          l1_slot;
   logic [BANKS-1:0][ENTRIES-1:0][LINE_BYTES-1:0] read_data;
@@ -42,6 +42,8 @@ module lpd_store_tb;
   int                                 writes;
   int                                 sweep_cycles;
   int                                 released;
+  int                                 wide_cycles;
+  logic [BANKS-1:0]                   busy;
 
   task automatic fail(input string message);
     errors++;
@@ -66,6 +68,7 @@ module lpd_store_tb;
     writes       = 0;
     check_read   = 1'b0;
     released     = -1;
+    wide_cycles  = 0;
     sweep_cycles = 0;
     for (int s = 0; s < 1024; s++) begin
       memory[s] = {8{$urandom()}};
@@ -76,15 +79,27 @@ module lpd_store_tb;
       reset    = in_reset;
       sweeping = sweep_active;
 
-      // Write and read on different banks, as the write queue chooses them
+      // Writes and the read on different banks, as the write queue chooses them
       scan_enable = cycle >= 1500 && cycle < 1600;
-      w1_valid    = $urandom_range(3) != 0;
-      w1_slot     = SLOT_BITS'($urandom());
-      w1_vector   = {8{$urandom()}};
       l1_read     = $urandom_range(3) != 0;
       l1_slot     = SLOT_BITS'($urandom());
-      if (w1_valid && l1_read && w1_slot[BANK_BITS-1:0] == l1_slot[BANK_BITS-1:0]) begin
-        w1_valid = 1'b0;
+      busy        = '0;
+      if (l1_read) begin
+        busy[l1_slot[BANK_BITS-1:0]] = 1'b1;
+      end
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        w1_valid[p]  = $urandom_range(2) != 0;
+        w1_slot[p]   = SLOT_BITS'($urandom());
+        w1_vector[p] = {8{$urandom()}};
+        if (w1_valid[p] && busy[w1_slot[p][BANK_BITS-1:0]]) begin
+          w1_valid[p] = 1'b0;
+        end
+        if (w1_valid[p]) begin
+          busy[w1_slot[p][BANK_BITS-1:0]] = 1'b1;
+        end
+      end
+      if ($countones(w1_valid) > 1) begin
+        wide_cycles++;
       end
 
       #1;
@@ -105,9 +120,11 @@ module lpd_store_tb;
           read_bank = l1_slot[BANK_BITS-1:0];
           reads++;
         end
-        if (w1_valid) begin
-          memory[w1_slot] = w1_vector;
-          writes++;
+        for (int p = 0; p < WRITE_PORTS; p++) begin
+          if (w1_valid[p]) begin
+            memory[w1_slot[p]] = w1_vector[p];
+            writes++;
+          end
         end
       end
       check_read = !sweeping && !in_reset && !scan_enable && l1_read;
@@ -135,10 +152,10 @@ module lpd_store_tb;
       end
     end
 
-    if (reads < 1000 || writes < 1000) begin
-      fail($sformatf("too little traffic: %0d reads, %0d writes", reads, writes));
+    if (reads < 1000 || writes < 1000 || wide_cycles < 500) begin
+      fail($sformatf("too little traffic: %0d reads, %0d writes, %0d cycles with two or more writes", reads, writes, wide_cycles));
     end
-    $display("lpd_store_tb: %0d reads, %0d writes, %0d errors", reads, writes, errors);
+    $display("lpd_store_tb: %0d reads, %0d writes, %0d cycles with two or more writes, %0d errors", reads, writes, wide_cycles, errors);
     if (errors != 0) begin
       $error("lpd_store_tb failed");
     end

@@ -33,9 +33,9 @@ module lpd_write_queue_tb;
   logic [SLOT_BITS-1:0]                l0_slot;
   logic                                l0_take;
   logic                                l0_in_flight;
-  logic                                w1_valid;
-  logic [SLOT_BITS-1:0]                w1_slot;
-  logic [ENTRIES-1:0][LINE_BYTES-1:0]  w1_vector;
+  logic [WRITE_PORTS-1:0]                                w1_valid;
+  logic [WRITE_PORTS-1:0][SLOT_BITS-1:0]                 w1_slot;
+  logic [WRITE_PORTS-1:0][ENTRIES-1:0][LINE_BYTES-1:0]   w1_vector;
   logic                                fill_ack_valid;
   logic [SLOT_BITS-1:0]                fill_ack_slot;
   logic [ENTRIES-1:0]                  fill_ack_spill_valid;
@@ -56,6 +56,7 @@ module lpd_write_queue_tb;
     logic [ENTRIES-1:0]                 spill_valid;
     logic [ENTRIES-1:0][SPILL_BITS-1:0] spill_offset;
     int                                 f0_cycle;
+    logic                               written;
   } line_t;
 
   line_t  bank_queue [BANKS][$];
@@ -72,6 +73,9 @@ module lpd_write_queue_tb;
   int     commits;
   int     max_live;
   int     hot_bank;
+  int     writes;
+  int     wide_cycles;
+  logic   [BANKS-1:0] written_banks;
 
   task automatic fail(input string message);
     errors++;
@@ -131,6 +135,8 @@ module lpd_write_queue_tb;
     reset           = 1'b1;
     errors          = 0;
     commits         = 0;
+    writes          = 0;
+    wide_cycles     = 0;
     max_live        = 0;
     hot_bank        = 0;
     reset_pipe[0]   = 1'b1;
@@ -169,6 +175,9 @@ module lpd_write_queue_tb;
           if (cycle < line.f0_cycle + 8) begin
             fail("commit earlier than eight edges after completion");
           end
+          if (!line.written) begin
+            fail("acknowledge before the line's write");
+          end
         end
       end else if (fill_ack_slot !== '0 || fill_ack_spill_valid !== '0 || fill_ack_spill_offset !== '0) begin
         fail("acknowledge fields not zero without valid");
@@ -176,16 +185,38 @@ module lpd_write_queue_tb;
 
       // W1 registered at the last edge. From the first reset edge on, the
       // queue may still commit, but without an acknowledge.
-      if (w1_valid && rst_n_before) begin
-        bank = w1_slot[BANK_BITS-1:0];
+      written_banks = '0;
+      for (int p = 0; p < WRITE_PORTS; p++) begin
+        int head;
+
+        if (!w1_valid[p] || !rst_n_before) begin
+          continue;
+        end
+        bank = w1_slot[p][BANK_BITS-1:0];
         if (taken_before && bank == taken_bank_before) begin
           fail("write chosen on the bank that the lookup took");
         end
-        if (bank_queue[bank].size() == 0) begin
-          fail("W1 with no line queued");
-        end else if (w1_slot !== bank_queue[bank][0].slot || w1_vector !== bank_queue[bank][0].vector) begin
-          fail("W1 is not the oldest line of its bank");
+        if (written_banks[bank]) begin
+          fail("two writes on one bank");
         end
+        written_banks[bank] = 1'b1;
+        head = -1;
+        for (int k = bank_queue[bank].size() - 1; k >= 0; k--) begin
+          if (!bank_queue[bank][k].written) begin
+            head = k;
+          end
+        end
+        if (head < 0) begin
+          fail("W1 with no line queued");
+        end else if (w1_slot[p] !== bank_queue[bank][head].slot || w1_vector[p] !== bank_queue[bank][head].vector) begin
+          fail("W1 is not the oldest unwritten line of its bank");
+        end else begin
+          bank_queue[bank][head].written = 1'b1;
+          writes++;
+        end
+      end
+      if ($countones(written_banks) > 1) begin
+        wide_cycles++;
       end
 
       // Reset drops everything
@@ -252,6 +283,7 @@ module lpd_write_queue_tb;
       if (f0_holds) begin
         f0_line.slot     = SLOT_BITS'($urandom_range(63));
         f0_line.f0_cycle = cycle + 1;
+        f0_line.written  = 1'b0;
         for (int k = 0; k < ENTRIES; k++) begin
           f0_line.vector[k]       = {$urandom(), $urandom()};
           f0_line.spill_valid[k]  = $urandom_range(1);
@@ -269,10 +301,11 @@ module lpd_write_queue_tb;
         fail($sformatf("bank %0d still holds %0d lines after the drain", b, bank_queue[b].size()));
       end
     end
-    if (commits < 2000 || max_live != QUEUE_ENTRIES) begin
-      fail($sformatf("%0d commits, at most %0d entries in use", commits, max_live));
+    if (commits < 2000 || max_live != QUEUE_ENTRIES || wide_cycles == 0) begin
+      fail($sformatf("%0d commits, at most %0d entries in use, %0d cycles with two or more writes", commits, max_live, wide_cycles));
     end
-    $display("lpd_write_queue_tb: %0d commits, at most %0d entries in use, %0d errors", commits, max_live, errors);
+    $display("lpd_write_queue_tb: %0d commits, %0d writes, %0d cycles with two or more writes, at most %0d entries in use, %0d errors",
+             commits, writes, wide_cycles, max_live, errors);
     if (errors != 0) begin
       $error("lpd_write_queue_tb failed");
     end
