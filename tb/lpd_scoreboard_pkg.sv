@@ -38,8 +38,9 @@ package lpd_scoreboard_pkg;
   typedef struct {
     logic [SLOT_BITS-1:0] slot;
     longint               accept_edge;
-    longint               due_edge;
-    logic                 overdue;
+    logic                 chosen;
+    longint               chosen_edge;
+    logic                 late_reported;
     line_result_t         result;
   } line_record_t;
 
@@ -62,11 +63,8 @@ package lpd_scoreboard_pkg;
   localparam int SWEEP_LIMIT    = 264;
   localparam int HISTORY        = 8;
 
-  // A lookup registered at edge e holds its bank for the commit at e + 2.
-  // One edge either side is allowed, because the pipeline's choice of that
-  // edge is not specified.
-  localparam int TAKE_FIRST = 1;
-  localparam int TAKE_LAST  = 3;
+  localparam int READY_DELAY    = COMMIT_DELAY - 1;
+  localparam int CHOICE_LIMIT   = 3;
 
   localparam int REPORT_LIMIT = 40;
 
@@ -102,7 +100,6 @@ package lpd_scoreboard_pkg;
     logic          rst_history    [HISTORY];
     longint        history_edge   [HISTORY];
     logic [BANKS-1:0] taken_history [HISTORY];
-    logic          commit_history [HISTORY];
 
     // =========================================================================
     // Statistics
@@ -117,7 +114,10 @@ package lpd_scoreboard_pkg;
     longint misses_disabled;
     longint misses_in_sweep;
     longint ready_low_cycles;
-    longint excused_by_lookup;
+    longint choices [CHOICE_LIMIT + 1];
+    longint held_heads;
+    longint waiting_heads;
+    longint commit_time_misses;
     longint order_checks;
     longint spills_seen;
     longint policy_lines;
@@ -159,7 +159,6 @@ package lpd_scoreboard_pkg;
         rst_history[i] = 1'b0;
         history_edge[i] = -1;
         taken_history[i] = '0;
-        commit_history[i] = 1'b0;
       end
       resets = 0;
       lines_committed = 0;
@@ -170,7 +169,12 @@ package lpd_scoreboard_pkg;
       misses_disabled = 0;
       misses_in_sweep = 0;
       ready_low_cycles = 0;
-      excused_by_lookup = 0;
+      for (int i = 0; i <= CHOICE_LIMIT; i++) begin
+        choices[i] = 0;
+      end
+      held_heads = 0;
+      waiting_heads = 0;
+      commit_time_misses = 0;
       order_checks = 0;
       spills_seen = 0;
       policy_lines = 0;
@@ -267,7 +271,6 @@ package lpd_scoreboard_pkg;
       sweep_late_reported = 1'b0;
       for (int i = 0; i < HISTORY; i++) begin
         taken_history[i] = '0;
-        commit_history[i] = 1'b0;
       end
     endfunction
 
@@ -280,7 +283,6 @@ package lpd_scoreboard_pkg;
       index = int'(at_edge % HISTORY);
       history_edge[index] = at_edge;
       taken_history[index] = '0;
-      commit_history[index] = 1'b0;
     endfunction
 
     function logic rst_at(input longint at_edge);
@@ -298,12 +300,6 @@ package lpd_scoreboard_pkg;
       return history_edge[index] == at_edge && taken_history[index][bank];
     endfunction
 
-    function logic commit_at(input longint at_edge);
-      int index;
-      index = int'(at_edge % HISTORY);
-      return history_edge[index] == at_edge && commit_history[index];
-    endfunction
-
     // =========================================================================
     // One cycle: outputs registered at edge - 1, inputs taken at edge
     // =========================================================================
@@ -311,10 +307,10 @@ package lpd_scoreboard_pkg;
     function void sample(input longint at_edge, input port_sample_t ports);
       if (judging) begin
         check_unknown(at_edge - 1, ports);
+        choose_lines(at_edge - 1);
         check_acknowledge(at_edge - 1, ports);
         check_ready(at_edge - 1, ports);
         resolve_lookup(at_edge - 1);
-        check_due(at_edge - 1);
         check_response(at_edge - 1, ports);
       end
       take_inputs(at_edge, ports);
@@ -368,16 +364,27 @@ package lpd_scoreboard_pkg;
       int           bank;
       int           position;
       int           delay;
+      int           due_bank;
+      int           due_position;
 
       committed_before = committed_total;
       if (!rst_at(at_edge) && ports.fill_ack_valid !== 1'b0) begin
         report(at_edge, "fill_ack_valid high during reset");
         return;
       end
+      find_due(at_edge, due_bank, due_position);
       if (ports.fill_ack_valid !== 1'b1) begin
         if (ports.fill_ack_slot !== '0 || ports.fill_ack_spill_valid !== '0
             || ports.fill_ack_spill_offset !== '0) begin
           report(at_edge, "acknowledge fields not zero with fill_ack_valid low");
+        end
+        if (due_bank >= 0 && !bank_lines[due_bank][due_position].late_reported) begin
+          bank_lines[due_bank][due_position].late_reported = 1'b1;
+          commit_time_misses++;
+          report(at_edge, $sformatf("slot 0x%03h accepted at edge %0d and chosen at edge %0d not committed at edge %0d",
+                                 bank_lines[due_bank][due_position].slot,
+                                 bank_lines[due_bank][due_position].accept_edge,
+                                 bank_lines[due_bank][due_position].chosen_edge, at_edge));
         end
         return;
       end
@@ -394,6 +401,20 @@ package lpd_scoreboard_pkg;
         report(at_edge, $sformatf("acknowledge of slot 0x%03h with no line of that slot in flight; the oldest line of bank %0d is slot 0x%03h from edge %0d",
                                ports.fill_ack_slot, bank, bank_lines[bank][0].slot, bank_lines[bank][0].accept_edge));
         return;
+      end
+
+      // Commit time
+      if (due_bank < 0) begin
+        commit_time_misses++;
+        report(at_edge, $sformatf("commit of slot 0x%03h accepted at edge %0d at edge %0d, where no chosen line is due",
+                               ports.fill_ack_slot, bank_lines[bank][position].accept_edge, at_edge));
+      end else if (due_bank != bank || due_position != position) begin
+        commit_time_misses++;
+        report(at_edge, $sformatf("commit of slot 0x%03h accepted at edge %0d at edge %0d, where slot 0x%03h accepted at edge %0d and chosen at edge %0d is due",
+                               ports.fill_ack_slot, bank_lines[bank][position].accept_edge, at_edge,
+                               bank_lines[due_bank][due_position].slot,
+                               bank_lines[due_bank][due_position].accept_edge,
+                               bank_lines[due_bank][due_position].chosen_edge));
       end
 
       // Write order within the bank
@@ -442,7 +463,6 @@ package lpd_scoreboard_pkg;
       outstanding[line.slot]--;
       committed_total++;
       lines_committed++;
-      commit_history[int'(at_edge % HISTORY)] = 1'b1;
     endfunction
 
     function void check_ready(input longint at_edge, input port_sample_t ports);
@@ -556,34 +576,6 @@ package lpd_scoreboard_pkg;
       end
     endfunction
 
-    // A line commits at its first edge from acceptance + 8 on that is not
-    // taken by another commit or by a lookup that holds its bank.
-    function void check_due(input longint at_edge);
-      logic excused;
-      for (int b = 0; b < BANKS; b++) begin
-        for (int i = 0; i < bank_lines[b].size(); i++) begin
-          if (!bank_lines[b][i].overdue && bank_lines[b][i].due_edge == at_edge) begin
-            excused = commit_at(at_edge);
-            for (int back = TAKE_FIRST; back <= TAKE_LAST; back++) begin
-              if (taken_at(at_edge - back, b)) begin
-                if (!excused) begin
-                  excused_by_lookup++;
-                end
-                excused = 1'b1;
-              end
-            end
-            if (excused) begin
-              bank_lines[b][i].due_edge = at_edge + 1;
-            end else begin
-              bank_lines[b][i].overdue = 1'b1;
-              report(at_edge, $sformatf("slot 0x%03h accepted at edge %0d not committed at a free edge",
-                                     bank_lines[b][i].slot, bank_lines[b][i].accept_edge));
-            end
-          end
-        end
-      end
-    endfunction
-
     function void check_response(input longint at_edge, input port_sample_t ports);
       lookup_record_t lookup;
       longint         request;
@@ -634,6 +626,86 @@ package lpd_scoreboard_pkg;
     endfunction
 
     // =========================================================================
+    // Write choice and commit order
+    // =========================================================================
+
+    // Choice in the cycle that ends at the edge. The lookups registered one
+    // edge before hold their banks in it.
+    function void choose_lines(input longint at_edge);
+      int heads [$];
+      int youngest;
+      int position;
+
+      for (int b = 0; b < BANKS; b++) begin
+        position = -1;
+        for (int i = 0; i < bank_lines[b].size(); i++) begin
+          if (!bank_lines[b][i].chosen) begin
+            position = i;
+            break;
+          end
+        end
+        if (position < 0 || bank_lines[b][position].accept_edge + READY_DELAY > at_edge) begin
+          continue;
+        end
+        if (taken_at(at_edge - 1, b)) begin
+          held_heads++;
+          continue;
+        end
+        heads.push_back(b);
+      end
+
+      // The youngest of four free heads waits
+      if (heads.size() > CHOICE_LIMIT) begin
+        youngest = 0;
+        foreach (heads[h]) begin
+          if (first_unchosen(heads[h]).accept_edge > first_unchosen(heads[youngest]).accept_edge) begin
+            youngest = h;
+          end
+        end
+        heads.delete(youngest);
+        waiting_heads++;
+      end
+
+      foreach (heads[h]) begin
+        for (int i = 0; i < bank_lines[heads[h]].size(); i++) begin
+          if (!bank_lines[heads[h]][i].chosen) begin
+            bank_lines[heads[h]][i].chosen = 1'b1;
+            bank_lines[heads[h]][i].chosen_edge = at_edge;
+            break;
+          end
+        end
+      end
+      choices[heads.size()]++;
+    endfunction
+
+    function line_record_t first_unchosen(input int bank);
+      foreach (bank_lines[bank][i]) begin
+        if (!bank_lines[bank][i].chosen) begin
+          return bank_lines[bank][i];
+        end
+      end
+      return bank_lines[bank][0];
+    endfunction
+
+    // The oldest line chosen before the edge commits at it
+    function void find_due(input longint at_edge, output int bank, output int position);
+      longint oldest;
+      bank = -1;
+      position = -1;
+      oldest = -1;
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (bank_lines[b][i]) begin
+          if (bank_lines[b][i].chosen && bank_lines[b][i].chosen_edge < at_edge
+              && (oldest < 0 || bank_lines[b][i].accept_edge < oldest)) begin
+            oldest = bank_lines[b][i].accept_edge;
+            bank = b;
+            position = i;
+          end
+        end
+      end
+    endfunction
+
+    // =========================================================================
     // Inputs at one edge
     // =========================================================================
 
@@ -676,8 +748,9 @@ package lpd_scoreboard_pkg;
         end else begin
           line.slot = ports.fill_slot;
           line.accept_edge = at_edge;
-          line.due_edge = at_edge + COMMIT_DELAY;
-          line.overdue = 1'b0;
+          line.chosen = 1'b0;
+          line.chosen_edge = -1;
+          line.late_reported = 1'b0;
           line.result = resolve_line(ports.fill_data, ports.fill_mode, ports.fill_entry_valid,
                                      ports.fill_entry_offset, settings);
           bank_lines[int'(ports.fill_slot[BANK_BITS-1:0])].push_back(line);

@@ -868,6 +868,90 @@ module lpd_tb;
   endtask
 
   // ===========================================================================
+  // Line rate while lookups move between banks
+  // ===========================================================================
+
+  localparam int LINE_RATE_CYCLES = 1000;
+
+  // Pairs: 20-cycle swaps within banks 0 and 1, then within banks 2 and 3.
+  // Follow: lookups move every 30 cycles onto the bank that lines just left.
+  function automatic void line_rate_banks(
+    input  string pattern,
+    input  int    cycle,
+    output int    line_bank,
+    output int    lookup_bank
+  );
+    int swapped;
+    if (pattern == "pairs") begin
+      if (cycle < 200) begin
+        swapped = (cycle / 20) % 2;
+        line_bank = swapped;
+        lookup_bank = 1 - swapped;
+      end else begin
+        swapped = ((cycle - 200) / 20) % 2;
+        line_bank = 2 + swapped;
+        lookup_bank = 3 - swapped;
+      end
+    end else if (cycle % 60 < 30) begin
+      line_bank = 0;
+      lookup_bank = 1;
+    end else begin
+      line_bank = 2;
+      lookup_bank = 0;
+    end
+  endfunction
+
+  task automatic test_line_rate(input string pattern);
+    longint               first;
+    longint               accepted;
+    longint               lines;
+    int                   low_cycles;
+    int                   line_bank;
+    int                   lookup_bank;
+    longint               multiple_before;
+    longint               held_before;
+    logic [SLOT_BITS-1:0] slot;
+
+    settle();
+    require(scoreboard.occupancy() == 0, "empty write queue at the start");
+    multiple_before = scoreboard.choices[2] + scoreboard.choices[3];
+    held_before = scoreboard.held_heads;
+    first = next_edge + 1;
+    accepted = beats_completed;
+    low_cycles = 0;
+
+    // A line offered and a lookup out of flight in every cycle
+    for (int cycle = 0; cycle < LINE_RATE_CYCLES; cycle++) begin
+      line_rate_banks(pattern, cycle, line_bank, lookup_bank);
+      offer_at[first + cycle] = make_line({8'(random_word()), 2'(line_bank)}, 2'(random_word()));
+      do begin
+        slot = {8'(random_word()), 2'(lookup_bank)};
+      end while (scoreboard.in_flight(slot));
+      schedule_lookup(first + cycle, slot, random_below(LINE_BYTES));
+      cycles(1);
+      if (last_completion_edge != first + cycle) begin
+        low_cycles++;
+      end
+    end
+    lines = beats_completed - accepted;
+    settle();
+
+    $display("line rate %s: %0d lines in %0d cycles, fill_ready low in %0d, max queue %0d, cycles with 2 or 3 chosen %0d, held heads %0d",
+             pattern, lines, LINE_RATE_CYCLES, low_cycles, scoreboard.max_occupancy,
+             scoreboard.choices[2] + scoreboard.choices[3] - multiple_before,
+             scoreboard.held_heads - held_before);
+    if (lines != LINE_RATE_CYCLES / LINE_BEATS) begin
+      bench_error($sformatf("%0d lines accepted in %0d cycles at %0d offsets per cycle, expected %0d",
+                            lines, LINE_RATE_CYCLES, OFFSETS_PER_CYCLE, LINE_RATE_CYCLES / LINE_BEATS));
+    end
+    if (LINE_BEATS == 1 && low_cycles > 0) begin
+      bench_error($sformatf("fill_ready low in %0d of %0d cycles", low_cycles, LINE_RATE_CYCLES));
+    end
+    require(scoreboard.choices[2] + scoreboard.choices[3] > multiple_before, "two or more lines chosen in a cycle");
+    require(scoreboard.held_heads > held_before, "a ready line held by a lookup");
+  endtask
+
+  // ===========================================================================
   // Random lines, entries, policy and prefix limits
   // ===========================================================================
 
@@ -2134,7 +2218,11 @@ module lpd_tb;
     end
 
     case (test)
-      "workload":    test_workload();
+      "workload": begin
+        test_workload();
+        test_line_rate("pairs");
+        test_line_rate("follow");
+      end
       "random":      test_random();
       "random_entry_fill": begin
         entry_fill_held = 1;
@@ -2157,6 +2245,9 @@ module lpd_tb;
              next_edge, scoreboard.lines_committed, scoreboard.hits, scoreboard.resets,
              scoreboard.spills_seen, scoreboard.max_occupancy, scoreboard.max_commit_delay,
              scoreboard.order_checks);
+    $display("choices of 1, 2 and 3 lines %0d %0d %0d, held heads %0d, waiting heads %0d, commit time misses %0d",
+             scoreboard.choices[1], scoreboard.choices[2], scoreboard.choices[3], scoreboard.held_heads,
+             scoreboard.waiting_heads, scoreboard.commit_time_misses);
     if (scoreboard.errors + bench_errors > 0) begin
       $display("BENCH FAIL: %0d errors", scoreboard.errors + bench_errors);
       $fatal(1, "bench failed");
