@@ -157,8 +157,8 @@ a + 7 (a + 8 at 32 offsets per cycle) until it is chosen.
 - In each cycle the write queue chooses the oldest ready line of each bank
   whose older lines have all been chosen, its head, in every bank that no
   lookup holds. A lookup holds its bank in the cycle after the edge that
-  registers it, when it will not miss by section 6 (after S, with the enable
-  set and its slot out of flight).
+  registers it, when it will not miss by section 6 (registered at S or later,
+  with the enable set and its slot out of flight).
 - At most three lines are chosen in a cycle. When the heads of all four banks
   are free, the youngest of them waits.
 - A line chosen in the cycle that ends at edge c is written at edge c + 1.
