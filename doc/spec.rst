@@ -137,8 +137,9 @@ F3       a+3            body picked for each offset, immediates, length and flag
 F4       a+4            chain part A (local chains inside each 16-byte segment)
 F5       a+5            chain part B (four start vectors and spills)
 F6       a+6            transfer across the block into the line's queue entry
-W1       a+7 or later   entry chosen for the write, registered beside the macros
-commit   W1 + 1         bank's macros written, entry freed, acknowledge registered
+W1       a+7 or later   entry chosen for the write, registered in one of three write ports
+write    W1 + 1         bank's macros written
+commit   from W1 + 1    entry freed and acknowledge registered, oldest written line first
 =======  =============  ===============================================================
 
 The size parameter ``OFFSETS_PER_CYCLE`` in the package ``lpd_pkg`` takes 32
@@ -194,32 +195,49 @@ the lookup path relies on this.
 6. Write queue and vector store
 ===============================
 
-The write queue has 20 entries shared by the four banks. The placer spreads
+The write queue has 16 entries shared by the four banks. The placer spreads
 its entries over the strip south of the macro array, both pin channels and the
 west part (section 10). An entry is allocated at F1 and holds its slot, its
-four vectors and spills and its state until the commit. It is pending from
+four vectors and spills and its state until its commit. It is pending from
 allocation until it is chosen, and chosen from the W1 edge until its commit.
-One entry is committed per cycle.
 
-The write is chosen a cycle ahead, in the cycle in which the next read's
-lookup sits in L0. The choice is the oldest pending entry with its vectors
-ready, no older pending entry of the same bank, and a bank that the lookup
-does not take. Writes to one bank therefore keep their acceptance order (write
-over write), because W1 to commit is one stage in order.
+The writes are chosen a cycle ahead, in the cycle in which the next read's
+lookup sits in L0. A bank's head is its oldest pending entry, once its vectors
+are ready. Every bank that the lookup does not take has its head chosen, up
+to three a cycle. The heads are ranked by age, port p of the three W1
+registers takes the head of rank p, and with all four banks free the
+youngest head waits a cycle. Each bank of the store takes its row and data
+from the port that names it. Writes to one bank therefore keep their
+acceptance order (write over write), since only a bank's head is chosen and
+W1 to the write is one stage in order.
 
-A fill is in flight from the edge that registers its beat at F0 until its
-commit edge. The lookup in L0 is matched against F0 and every allocated entry,
-and the result is registered with it in L1. A lookup that matches, or that
-meets a clear enable or the store sweep, will miss, so it gives up its bank
-and the write may take it. Any other lookup takes its bank (read over write).
+At each edge the oldest chosen entry commits: its acknowledge is registered
+and its entry freed. An entry commits at its write edge at the earliest, and
+later when older chosen entries commit first, so one acknowledge a cycle
+serves up to three writes. A fill is in flight from the edge that registers
+its beat at F0 until its commit edge, so a lookup of its slot misses until the
+acknowledge, and a write made before it is not seen at the ports. The lookup
+in L0 is matched against F0 and every allocated entry, and the result is
+registered with it in L1. A lookup that matches, or that meets a clear enable
+or the store sweep, will miss, so it gives up its bank and the writes may take
+it. Any other lookup takes its bank (read over write).
 
-The queue depth follows from the line rate. At one line per cycle a line holds
-its entry for seven cycles (F1 to commit). When lookups and lines swap banks,
-the lines of the new lookup bank that are still pending (at most six) are held,
-and six write cycles pass with no line ready, so six more entries are taken
-for as long as such phases last. At the next swap the held lines are written
-first while the lines of the new bank wait. Seven, six and six, with one for
-the line in F0, give 20 entries.
+The queue depth follows from the line rate under every pattern of lines and
+lookups on different banks, with no lookup of a slot in flight. While the
+lookups stay on a bank, the lines of that bank that are still pending (at
+most six, from F1 to F6) are held. Once the lookups leave, the bank's next
+lines are ready six cycles later at the earliest, and the bank is written in
+each of those cycles, so the held lines are written before its next lines
+are ready, whatever banks the lookups and lines move to. Three ports cover
+the three banks that the lookup leaves free. Commits then run one a cycle
+behind the writes, which keeps pace with one line a cycle. The rate model of
+the write queue (section 14) searches every pattern of line and lookup banks
+and finds at most 14 lines between F0 and commit, with up to seven ready
+lines held and up to eight written lines waiting for their commit. One entry
+for the line that may complete at the edge that registers ``fill_ready`` and
+one for the edge that the registered admission looks ahead give 16 entries.
+At 32 offsets a line comes at most every other cycle, and the same depth
+holds.
 
 7. Lookup path
 ==============
@@ -309,7 +327,10 @@ The core is a rectangle 1.5 times as tall as it is wide, with the long edges
 west and east, sized for 62% utilization of standard cells and macros at the
 floorplan. The plan's estimate of about 10,000 um2 of standard cells and
 11,236 um2 of macros gives a core near 150 by 225 um. The first synthesis
-replaces that estimate, and the outline is fixed at RTL freeze.
+replaces that estimate, and the outline is fixed at RTL freeze. The write
+queue's three write ports (section 6), added later in the same outline, take
+the starting utilization to about 63.8%, and the floorplan check allows 61%
+to 64%.
 
 The macros form a 4-by-4 array against the east part of the core and the north
 edge. Each column is a lane that holds vector v of banks 0 to 3 from north to
@@ -626,4 +647,4 @@ prints the figures ``lookup_latency_cycles``, ``lookups_per_kcycle``,
 by a Tcl script that runs the system disassembler in each mode, with Intel's
 64-bit branch rule and the corrections that the corpus's own description
 lists. The write queue's ordering is model-checked in Murphi at two banks, two
-slots and three entries.
+slots and three entries, and its depth in a rate model at four banks.

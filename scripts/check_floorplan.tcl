@@ -92,8 +92,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set message [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
-if { $stage eq "floorplan" && abs($utilization - 62.0) > 1.0 } {
-  fail "$message, not 62% within a point"
+# The outline was sized for 62% at RTL freeze and stays frozen. The write
+# queue's three write ports later added about 1.8 points in the same outline.
+if { $stage eq "floorplan" && ($utilization < 61.0 || $utilization > 64.0) } {
+  fail "$message, not within 61% to 64%"
 } else {
   pass $message
 }
