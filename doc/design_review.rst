@@ -53,10 +53,15 @@ The cases below were found later by reading the plan and the requirements.
 =====  ========  ==============================================  ==================================================  ==========================
 ID     Severity  Failing case                                    Fix                                                 Covered by
 =====  ========  ==============================================  ==================================================  ==========================
-DR-12  serious   With 14 queue entries, lookups and lines that   20 queue entries: seven for a line's life from F1   ``workload`` (bank swaps)
-                 swap banks at full rate hold six lines back,    to commit, six held at a swap, six behind the lost
-                 and the line rate falls to about 889 per 1,000  write cycles and one for F0
-                 cycles
+DR-12  serious   With 14 queue entries, lookups and lines that   The head of every bank that the lookup leaves free  ``workload`` (bank swaps
+                 swap banks at full rate hold six lines back,    is written, up to three lines a cycle, and one      and the ``pairs`` and
+                 and the line rate falls to about 889 per 1,000  line commits a cycle. 16 entries cover the worst    ``follow`` cases), rate
+                 cycles. With one write a cycle, the held lines  pattern of the rate model (14 lines, and two for    model
+                 drain only in cycles with no other ready line,  the admission). The first fix, 20 entries and one
+                 so when the lookups move to another pair of     write a cycle, held for swaps within one pair of
+                 banks, or onto the bank that the lines have     banks only
+                 just left, the queue fills (960 and 697 lines
+                 per 1,000 cycles)
 DR-13  serious   With the L0 valid bit behind the reset          The L0 valid bit takes ``rst_n`` from the pin, and  ``sweep``, ``reset_ports``
                  distribution, a lookup sent at the first edge   the later lookup valid bits have no reset and are
                  after reset got no response                     flushed by the minimum reset length
