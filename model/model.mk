@@ -4,7 +4,7 @@
 
 MODEL_SRC      := model
 MODEL_OUT      := build/model
-MODEL_NAMES    := queue_messages queue_pipeline
+MODEL_NAMES    := queue_messages queue_pipeline queue_rate
 MODEL_THREADS  ?= 4
 MODEL_SECONDS  ?= 300
 

@@ -20,7 +20,7 @@ type
   LookupIndex : 0..LOOKUP_COUNT - 1;
   LookupCount : 0..LOOKUP_COUNT;
 
-  EntryState  : enum { Waiting, Ready, Chosen };
+  EntryState  : enum { Waiting, Ready, Chosen, Written };
   MessageType : enum { Vectors, Write };
   Phase       : enum { Requested, Matched, Done };
 
@@ -75,9 +75,10 @@ var
   look_count: LookupCount;
   held      : array [Bank] of LookupCount;
 
-  -- Last line accepted, written and acknowledged, per slot
+  -- Last line accepted, written, committed and acknowledged, per slot
   accepted  : array [Slot] of Tag;
   store     : array [Slot] of Tag;
+  committed : array [Slot] of Tag;
   acked     : array [Slot] of Tag;
 
 -- ============================================================================
@@ -120,11 +121,6 @@ begin
   return ENTRY_COUNT;
 end;
 
-function write_in_net() : boolean;
-begin
-  return exists n : NetIndex do net[n].valid & net[n].kind = Write end;
-end;
-
 function chosen_on(bank : Bank) : boolean;
 begin
   return exists i : EntryIndex do
@@ -132,24 +128,46 @@ begin
   end;
 end;
 
--- Oldest ready entry with no older waiting or ready entry of its bank and a
--- bank that no lookup holds
-function choice() : 0..ENTRY_COUNT;
-var seen : array [Bank] of boolean;
+-- Head of a bank that no lookup holds and whose last write is done: its
+-- oldest entry not yet chosen, when that entry is ready
+function choice(bank : Bank) : 0..ENTRY_COUNT;
 begin
-  for b : Bank do
-    seen[b] := false;
+  if held[bank] != 0 | chosen_on(bank) then
+    return ENTRY_COUNT;
   end;
   for i : EntryIndex do
-    if i < used & entries[i].state != Chosen then
-      if entries[i].state = Ready & !seen[bank_of(entries[i].slot)]
-         & held[bank_of(entries[i].slot)] = 0 then
+    if i < used & bank_of(entries[i].slot) = bank
+       & (entries[i].state = Waiting | entries[i].state = Ready) then
+      if entries[i].state = Ready then
         return i;
       end;
-      seen[bank_of(entries[i].slot)] := true;
+      return ENTRY_COUNT;
     end;
   end;
   return ENTRY_COUNT;
+end;
+
+-- Oldest chosen or written entry, which commits next
+function oldest_chosen() : 0..ENTRY_COUNT;
+begin
+  for i : EntryIndex do
+    if i < used & (entries[i].state = Chosen | entries[i].state = Written) then
+      return i;
+    end;
+  end;
+  return ENTRY_COUNT;
+end;
+
+function written_waiting(slot : Slot) : EntryCount;
+var count : EntryCount;
+begin
+  count := 0;
+  for i : EntryIndex do
+    if i < used & entries[i].slot = slot & entries[i].state = Written then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 function outstanding(slot : Slot) : 0..ENTRY_COUNT + 1;
@@ -246,6 +264,7 @@ begin
     end;
     accepted[s] := (accepted[s] + TAG_COUNT - base) % TAG_COUNT;
     store[s] := (store[s] + TAG_COUNT - base) % TAG_COUNT;
+    committed[s] := (committed[s] + TAG_COUNT - base) % TAG_COUNT;
     acked[s] := 0;
   end;
 end;
@@ -281,6 +300,7 @@ begin
     acked[s] := 0;
   end;
   undefine store;
+  undefine committed;
 end;
 
 -- ============================================================================
@@ -294,6 +314,7 @@ begin
   assert held[0] = 0 & held[1] = 0 "lookup holds a bank during the sweep";
   for s : Slot do
     store[s] := 0;
+    committed[s] := 0;
   end;
   sweeping := false;
 end;
@@ -341,21 +362,22 @@ begin
   undefine f0_tag;
 end;
 
+-- Banks are chosen in any order, so writes of both banks can be in flight
+ruleset b : Bank do
 rule "choose"
-  !sweeping & !write_in_net() & choice() != ENTRY_COUNT
+  !sweeping & choice(b) != ENTRY_COUNT
 ==>
 var index : EntryIndex;
 begin
-  index := choice();
+  index := choice(b);
   entries[index].state := Chosen;
   send(Write, entries[index].slot, entries[index].tag);
 end;
+end;
 
 ruleset n : NetIndex do
--- A write waits for the previous acknowledge to be taken. The port
--- register is seen for one cycle, which is before the next commit.
 rule "deliver"
-  net[n].valid & !(net[n].kind = Write & ack_valid)
+  net[n].valid
 ==>
 var index : 0..ENTRY_COUNT;
     kind  : MessageType;
@@ -388,16 +410,36 @@ begin
     elsif entries[index].state != Chosen then
       error "write for an entry that is not chosen";
     end;
-    assert tag = (store[slot] + 1) % TAG_COUNT "commit out of acceptance order";
+    assert tag = (store[slot] + 1) % TAG_COUNT "write out of acceptance order";
     store[slot] := tag;
-    remove_entry(index);
-    ack_valid := true;
-    ack.slot := slot;
-    ack.tag := tag;
+    entries[index].state := Written;
   end;
 
   normalize();
 end;
+end;
+
+-- The oldest chosen line commits once written. It waits for the previous
+-- acknowledge to be taken, since the port register is seen for one cycle
+-- before the next commit.
+rule "commit"
+  !ack_valid & oldest_chosen() != ENTRY_COUNT
+  & entries[oldest_chosen()].state = Written
+==>
+var index : EntryIndex;
+    slot  : Slot;
+    tag   : Tag;
+begin
+  index := oldest_chosen();
+  slot := entries[index].slot;
+  tag := entries[index].tag;
+  assert tag = (committed[slot] + 1) % TAG_COUNT "commit out of acceptance order";
+  committed[slot] := tag;
+  remove_entry(index);
+  ack_valid := true;
+  ack.slot := slot;
+  ack.tag := tag;
+  normalize();
 end;
 
 rule "acknowledge"
@@ -437,8 +479,8 @@ var slot : LookupSlot;
 begin
   slot := lookups[i].slot;
   if !sweeping & filled(slot) then
-    assert in_flight(slot) = (accepted[slot] != store[slot])
-      "in-flight match disagrees with accepted and stored lines";
+    assert in_flight(slot) = (accepted[slot] != committed[slot])
+      "in-flight match disagrees with accepted and committed lines";
   end;
   lookups[i].hit := !in_flight(slot) & enable & !sweeping;
   if lookups[i].hit then
@@ -451,7 +493,7 @@ begin
 end;
 end;
 
--- A write chosen before the lookup was matched commits first, as it does
+-- A write chosen before the lookup was matched is done first, as it is
 -- in the pipeline.
 rule "read"
   look_count > 0 & lookups[0].phase = Matched
@@ -484,19 +526,21 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "at most one entry chosen"
+invariant "at most one write of a bank in flight"
   forall i : EntryIndex do
     forall j : EntryIndex do
-      (i < used & j < used & i != j) ->
+      (i < used & j < used & i != j
+       & bank_of(entries[i].slot) = bank_of(entries[j].slot)) ->
         !(entries[i].state = Chosen & entries[j].state = Chosen)
     end
   end;
 
-invariant "store holds the last committed line"
+invariant "entries of the queue match accepted, written and committed lines"
   !sweeping ->
     forall s : Slot do
-      (accepted[s] + TAG_COUNT - store[s]) % TAG_COUNT = outstanding(s)
-      & (store[s] + TAG_COUNT - acked[s]) % TAG_COUNT = waiting_acks(s)
+      (accepted[s] + TAG_COUNT - committed[s]) % TAG_COUNT = outstanding(s)
+      & (store[s] + TAG_COUNT - committed[s]) % TAG_COUNT = written_waiting(s)
+      & (committed[s] + TAG_COUNT - acked[s]) % TAG_COUNT = waiting_acks(s)
     end;
 
 liveness "queue can drain"
@@ -520,3 +564,11 @@ cover "ready line behind a held bank"
 cover "lookup waits for a chosen write"
   look_count > 0 & lookups[0].phase = Matched & lookups[0].hit
   & chosen_on(bank_of(lookups[0].slot));
+
+cover "two writes in flight"
+  chosen_on(0) & chosen_on(1);
+
+cover "written line waits for its commit"
+  exists i : EntryIndex do
+    i < used & entries[i].state = Written
+  end;

@@ -4,6 +4,7 @@
 
 const
   ENTRY_COUNT  : 3;
+  WRITE_PORTS  : 3;
   SLOT_COUNT   : 2;
   TAG_COUNT    : 5;
   VECTOR_DELAY : 5;
@@ -31,11 +32,12 @@ type
   LookInput  : 0..LOOKUP_IDLE;
 
   Entry : record
-    chosen : boolean;
-    slot   : Slot;
-    tag    : Tag;
-    delay  : Delay;
-    waits  : Waits;
+    chosen  : boolean;
+    written : boolean;
+    slot    : Slot;
+    tag     : Tag;
+    delay   : Delay;
+    waits   : Waits;
   end;
 
 -- ============================================================================
@@ -54,7 +56,7 @@ var
   -- Entries are kept in age order, oldest at index 0
   entries    : array [EntryIndex] of Entry;
   used       : EntryCount;
-  w1_valid   : boolean;
+  w1_count   : 0..WRITE_PORTS;
 
   l0_valid   : boolean;
   l0_slot    : LookupSlot;
@@ -63,9 +65,10 @@ var
   l1_read    : boolean;
   l1_expect  : Tag;
 
-  -- Last line accepted and last line written, per slot
+  -- Last line accepted, written and committed, per slot
   accepted   : array [Slot] of Tag;
   store      : array [Slot] of Tag;
+  committed  : array [Slot] of Tag;
 
 -- ============================================================================
 -- Helpers
@@ -97,6 +100,18 @@ begin
   return false;
 end;
 
+function written_waiting(slot : Slot) : EntryCount;
+var count : EntryCount;
+begin
+  count := 0;
+  for i : EntryIndex do
+    if i < used & entries[i].slot = slot & entries[i].written then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function outstanding(slot : Slot) : 0..ENTRY_COUNT + 1;
 var count : 0..ENTRY_COUNT + 1;
 begin
@@ -123,13 +138,13 @@ begin
   undefine entries[used];
 end;
 
--- Rotate each slot's tags so that its stored line is tag 0. Only
+-- Rotate each slot's tags so that its committed line is tag 0. Only
 -- differences within a slot are compared, so this loses nothing.
 procedure normalize();
 var base : Tag;
 begin
   for s : Slot do
-    base := store[s];
+    base := committed[s];
     for i : EntryIndex do
       if i < used & entries[i].slot = s then
         entries[i].tag := (entries[i].tag + TAG_COUNT - base) % TAG_COUNT;
@@ -142,7 +157,8 @@ begin
       l1_expect := (l1_expect + TAG_COUNT - base) % TAG_COUNT;
     end;
     accepted[s] := (accepted[s] + TAG_COUNT - base) % TAG_COUNT;
-    store[s] := 0;
+    store[s] := (store[s] + TAG_COUNT - base) % TAG_COUNT;
+    committed[s] := 0;
   end;
 end;
 
@@ -160,7 +176,7 @@ begin
   undefine f0_tag;
   undefine entries;
   used := 0;
-  w1_valid := false;
+  w1_count := 0;
   l0_valid := false;
   undefine l0_slot;
   l1_valid := false;
@@ -171,6 +187,7 @@ begin
     accepted[s] := 0;
   end;
   undefine store;
+  undefine committed;
 end;
 
 -- ============================================================================
@@ -187,8 +204,11 @@ var
   take_bank  : Bank;
   expect     : Tag;
   commit     : 0..ENTRY_COUNT;
-  choice     : 0..ENTRY_COUNT;
+  in_w1      : 0..ENTRY_COUNT;
+  pick       : array [EntryIndex] of boolean;
+  picks      : 0..WRITE_PORTS;
   seen       : array [Bank] of boolean;
+  written_on : array [Bank] of boolean;
   ready_sum  : -2..ENTRY_COUNT + 1;
   accepting  : boolean;
   line_in_f0 : boolean;
@@ -203,8 +223,8 @@ begin
   if l0_valid then
     take_bank := bank_of(l0_slot);
     if sweep = 0 & filled(l0_slot) then
-      assert in_flight(l0_slot) = (accepted[l0_slot] != store[l0_slot])
-        "in-flight match disagrees with accepted and stored lines";
+      assert in_flight(l0_slot) = (accepted[l0_slot] != committed[l0_slot])
+        "in-flight match disagrees with accepted and committed lines";
     end;
     hit := !in_flight(l0_slot) & enable & sweep = 0;
     if hit & filled(l0_slot) then
@@ -213,53 +233,65 @@ begin
   end;
   claim := hit;
 
-  -- Committing entry
+  -- Oldest chosen entry commits, and W1 holds the lines chosen last cycle
   commit := ENTRY_COUNT;
+  in_w1 := 0;
+  for b : Bank do
+    written_on[b] := false;
+  end;
   for i : EntryIndex do
     if i < used & entries[i].chosen then
-      assert commit = ENTRY_COUNT "two entries chosen";
-      commit := i;
+      if commit = ENTRY_COUNT then
+        commit := i;
+      end;
+      if !entries[i].written then
+        in_w1 := in_w1 + 1;
+        assert !written_on[bank_of(entries[i].slot)]
+          "two writes on one bank at one edge";
+        written_on[bank_of(entries[i].slot)] := true;
+      end;
     end;
   end;
-  assert w1_valid = (commit != ENTRY_COUNT) "W1 and chosen entry disagree";
+  assert in_w1 = w1_count "W1 and chosen entries disagree";
 
   -- Macro read
   if l1_valid & l1_read then
     assert sweep = 0 "read during the sweep";
-    if w1_valid then
-      assert bank_of(entries[commit].slot) != bank_of(l1_slot)
-        "read and write on one bank at one edge";
-    end;
+    assert !written_on[bank_of(l1_slot)] "read and write on one bank at one edge";
     if filled(l1_slot) then
       assert store[l1_slot] = l1_expect "hit returned a stale line";
     end;
   end;
 
-  -- Write choice
-  choice := ENTRY_COUNT;
+  -- Write choice, the head of every bank that the L0 lookup leaves free
+  picks := 0;
   for b : Bank do
     seen[b] := false;
   end;
   for i : EntryIndex do
+    pick[i] := false;
     if i < used & !entries[i].chosen then
       if entries[i].delay = 0
          & !seen[bank_of(entries[i].slot)]
          & !(claim & take_bank = bank_of(entries[i].slot))
-         & choice = ENTRY_COUNT then
-        choice := i;
+         & picks < WRITE_PORTS then
+        pick[i] := true;
+        picks := picks + 1;
       end;
       seen[bank_of(entries[i].slot)] := true;
     end;
   end;
-  if choice != ENTRY_COUNT then
-    assert !entries[choice].chosen "entry chosen twice";
+  for i : EntryIndex do
+    if pick[i] then
+      assert !entries[i].chosen "entry chosen twice";
+    end;
   end;
 
   -- Progress bound
   -- A cycle counts against a ready line when no hitting lookup holds its
-  -- bank. Some line at least as old is chosen in each such cycle.
+  -- bank. The head of its bank, at least as old, is chosen in each such cycle.
   for i : EntryIndex do
-    if i < used & !entries[i].chosen & entries[i].delay = 0 & i != choice
+    if i < used & !entries[i].chosen & entries[i].delay = 0 & !pick[i]
        & !(hit & take_bank = bank_of(entries[i].slot)) then
       assert entries[i].waits < WAIT_LIMIT "ready line passed over too often";
       entries[i].waits := entries[i].waits + 1;
@@ -268,27 +300,38 @@ begin
 
   -- Admission terms, from the state before the edge
   free_now := ENTRY_COUNT - used;
-  commit_now := w1_valid;
+  commit_now := commit != ENTRY_COUNT;
   line_in_f0 := f0_valid;
   accepting := fill_ready & fill_in < SLOT_COUNT;
 
-  -- Commit
-  if w1_valid then
-    assert sweep = 0 "commit during the sweep";
-    assert entries[commit].tag = (store[entries[commit].slot] + 1) % TAG_COUNT
-      "commit out of acceptance order";
-    store[entries[commit].slot] := entries[commit].tag;
-    remove_entry(commit);
-    if choice != ENTRY_COUNT & choice > commit then
-      choice := choice - 1;
+  -- Store writes from W1
+  for i : EntryIndex do
+    if i < used & entries[i].chosen & !entries[i].written then
+      assert sweep = 0 "write during the sweep";
+      assert entries[i].tag = (store[entries[i].slot] + 1) % TAG_COUNT
+        "write out of acceptance order";
+      store[entries[i].slot] := entries[i].tag;
+      entries[i].written := true;
     end;
   end;
 
-  -- W1
-  w1_valid := choice != ENTRY_COUNT;
-  if w1_valid then
-    entries[choice].chosen := true;
-    undefine entries[choice].waits;
+  -- W1 load
+  w1_count := picks;
+  for i : EntryIndex do
+    if pick[i] then
+      entries[i].chosen := true;
+      entries[i].written := false;
+      undefine entries[i].waits;
+    end;
+  end;
+
+  -- Commit and acknowledge
+  if commit != ENTRY_COUNT then
+    assert entries[commit].written "commit before the write";
+    assert entries[commit].tag = (committed[entries[commit].slot] + 1) % TAG_COUNT
+      "commit out of acceptance order";
+    committed[entries[commit].slot] := entries[commit].tag;
+    remove_entry(commit);
   end;
 
   -- F1 to F6
@@ -302,6 +345,7 @@ begin
   if f0_valid then
     assert used < ENTRY_COUNT "queue overflow";
     entries[used].chosen := false;
+    entries[used].written := false;
     entries[used].slot := f0_slot;
     entries[used].tag := f0_tag;
     entries[used].delay := VECTOR_DELAY;
@@ -350,6 +394,7 @@ begin
   if sweep > 0 then
     for s : Slot do
       store[s] := 0;
+      committed[s] := 0;
     end;
     sweep := sweep - 1;
   end;
@@ -374,10 +419,11 @@ invariant "entries beyond the count are empty"
     i >= used -> isundefined(entries[i].slot)
   end;
 
-invariant "store holds the last committed line"
+invariant "entries of the queue match accepted, written and committed lines"
   sweep = 0 ->
     forall s : Slot do
-      (accepted[s] + TAG_COUNT - store[s]) % TAG_COUNT = outstanding(s)
+      (accepted[s] + TAG_COUNT - committed[s]) % TAG_COUNT = outstanding(s)
+      & (store[s] + TAG_COUNT - committed[s]) % TAG_COUNT = written_waiting(s)
     end;
 
 liveness "queue can drain"
@@ -406,3 +452,17 @@ cover "hit on a filled slot"
 
 cover "lookup of a slot in flight"
   l0_valid & sweep = 0 & in_flight(l0_slot);
+
+cover "two writes in one cycle"
+  w1_count = 2;
+
+cover "written line waits for its commit"
+  exists i : EntryIndex do
+    i < used & entries[i].written
+  end;
+
+cover "lookup of a written line before its commit"
+  l0_valid & filled(l0_slot)
+  & exists i : EntryIndex do
+      i < used & entries[i].written & entries[i].slot = l0_slot
+    end;
