@@ -197,7 +197,10 @@ against the limit of 5. A lookup misses when a line for the same slot
 completed at or before its edge and has not yet committed, when the enable is
 clear, during the sweep, or when none of the slot's vectors contains the
 target. The block takes one lookup and one line in every cycle, on different
-line banks, at 64 offsets per cycle. The workload run of the testbench
+line banks, at 64 offsets per cycle, however lines and lookups move between
+banks, as long as no lookup names a slot in flight. The write queue writes up
+to three lines a cycle, one in each bank that the lookup leaves free, and
+commits one a cycle, which the acknowledge port carries. The workload run of the testbench
 measured the figures below in run R29 at 800 ps, and at 32 offsets in run R06.
 
 =================================  ===========  ===========
@@ -209,8 +212,9 @@ Lines per 1,000 cycles, 64         1,000        1,000
 Lines per 1,000 cycles, 32         500          500
 =================================  ===========  ===========
 
-A line commits 8 cycles after it completes at the earliest, and is then
-acknowledged with its spill-in offsets. The outcomes where requests meet on
+A line commits 8 cycles after it completes at the earliest, and is
+acknowledged with its spill-in offsets at its commit. Its vectors may be
+written some cycles before, while lookups of its slot still miss. The outcomes where requests meet on
 one slot or bank are given in the *Phyllite-LPD interface specification*,
 section 6.
 
