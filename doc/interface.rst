@@ -162,8 +162,10 @@ a + 7 (a + 8 at 32 offsets per cycle) until it is chosen.
 - At most three lines are chosen in a cycle. When the heads of all four banks
   are free, the youngest of them waits.
 - A line chosen in the cycle that ends at edge c is written at edge c + 1.
-- At each edge the oldest line that was chosen at an earlier edge and has not
-  committed commits.
+- At each edge the oldest line, in completion order, that was chosen at an
+  earlier edge and has not committed commits. A line held by lookups and
+  chosen late therefore commits ahead of younger lines of other banks that
+  were chosen before it.
 
 Lines therefore commit in completion order unless a lookup holds one of them
 back.
