@@ -288,6 +288,20 @@ module lpd_write_queue import lpd_pkg::*; #(
   for (genvar p = 0; p < P; p++) begin : g_port
     logic [SLOT_BITS-1:0]               slot_next;
     logic [ENTRIES-1:0][LINE_BYTES-1:0] vector_next;
+    logic                               port_clk;
+    logic [SLOT_BITS-1:0]               w1_slot_q;
+    logic [ENTRIES-1:0][LINE_BYTES-1:0] w1_vector_q;
+
+    // The port's registers are clocked only when some head could take it.
+    // A head of rank p without the lookup exists whenever the port picks,
+    // so the enable waits for no lookup, and the store ignores a port whose
+    // valid is low.
+    lpd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|rank_free[p]),
+      .test_enable (scan_enable),
+      .gated_clk   (port_clk)
+    );
 
     always_comb begin
       slot_next   = '0;
@@ -306,10 +320,13 @@ module lpd_write_queue import lpd_pkg::*; #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      w1_slot[p]   <= slot_next;
-      w1_vector[p] <= vector_next;
+    always_ff @(posedge port_clk) begin
+      w1_slot_q   <= slot_next;
+      w1_vector_q <= vector_next;
     end
+
+    assign w1_slot[p]   = w1_slot_q;
+    assign w1_vector[p] = w1_vector_q;
   end
 
   // ---------------------------------------------------------------------------
