@@ -1695,6 +1695,81 @@ module lpd_tb;
       settle();
     end
     require(scoreboard.order_checks > 0, "commit with another line of its bank pending");
+    test_deep_queue();
+  endtask
+
+  // ===========================================================================
+  // Deep queue under moving bank holds
+  // ===========================================================================
+
+  localparam int DEEP_CYCLES    = 4800;
+  localparam int DEEP_OCCUPANCY = 11;
+  localparam int DEEP_HOLD      = 12 * LINE_BEATS * LINE_BEATS;
+
+  // A line is offered in every cycle while lookups hold a random bank, or
+  // none, for 1 to 12 cycles. Over half the lines go to the held bank, so they
+  // pile up and the queue stays 11 to 16 deep. Entries then free out of age
+  // order, and a release meets ready lines of other banks and several chosen
+  // lines awaiting commit. At 32 offsets lines arrive at half the rate, so
+  // holds last up to 48 cycles.
+  task automatic test_deep_queue();
+    int                   hold_bank;
+    int                   hold_left;
+    int                   line_bank;
+    int                   row;
+    int                   offset;
+    int                   deep_cycles;
+    longint               multiple_before;
+    longint               held_before;
+    logic [SLOT_BITS-1:0] slot;
+
+    settle();
+    multiple_before = scoreboard.choices[2] + scoreboard.choices[3];
+    held_before = scoreboard.held_heads;
+    deep_cycles = 0;
+    hold_bank = BANKS;
+    hold_left = 0;
+    for (int cycle = 0; cycle < DEEP_CYCLES; cycle++) begin
+      if (hold_left == 0) begin
+        hold_bank = random_below(BANKS + 1);
+        hold_left = 1 + random_below(DEEP_HOLD);
+      end
+      hold_left--;
+
+      // Lookup out of flight on the held bank
+      if (hold_bank < BANKS) begin
+        do begin
+          row = random_below(256);
+          slot = {8'(row), 2'(hold_bank)};
+        end while (scoreboard.in_flight(slot));
+        offset = random_below(LINE_BYTES);
+        lookup_stream.push_back('{slot: slot, offset: OFFSET_BITS'(offset)});
+      end
+
+      // Next line
+      if (fill_queue.size() < 2) begin
+        line_bank = random_below(BANKS);
+        if (hold_bank < BANKS && chance(50)) begin
+          line_bank = hold_bank;
+        end
+        row = random_below(256);
+        send(make_line({8'(row), 2'(line_bank)}, 2'(random_word())));
+      end
+
+      cycles(1);
+      if (scoreboard.occupancy() >= DEEP_OCCUPANCY) begin
+        deep_cycles++;
+      end
+    end
+    settle();
+
+    $display("deep queue: %0d of %0d cycles with %0d or more lines in flight, max queue %0d, cycles with 2 or 3 chosen %0d, held heads %0d",
+             deep_cycles, DEEP_CYCLES, DEEP_OCCUPANCY, scoreboard.max_occupancy,
+             scoreboard.choices[2] + scoreboard.choices[3] - multiple_before,
+             scoreboard.held_heads - held_before);
+    require(deep_cycles >= DEEP_CYCLES / 3, "11 or more lines in flight for a third of the phase");
+    require(scoreboard.choices[2] + scoreboard.choices[3] > multiple_before, "two or more lines chosen in a cycle");
+    require(scoreboard.held_heads > held_before, "a ready line held by a lookup");
   endtask
 
   // ===========================================================================
