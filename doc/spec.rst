@@ -288,7 +288,8 @@ The L1 and fetch trees are built to the same insertion, so neither port path
 carries a skew allowance.
 
 Each pipeline stage within each 16-byte segment, each queue entry, the
-configuration registers and each macro have a clock gate with a test enable
+write queue's ports 1 and 2, the configuration registers and each macro have
+a clock gate with a test enable
 through the wrapper ``lpd_clock_gate``, so no gated branch spans the full
 height of the core. The clock network is of one flavour, LVT: the tree
 builder sizes the gates from every flavour that the flow loads and takes

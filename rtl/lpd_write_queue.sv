@@ -292,16 +292,21 @@ module lpd_write_queue import lpd_pkg::*; #(
     logic [SLOT_BITS-1:0]               w1_slot_q;
     logic [ENTRIES-1:0][LINE_BYTES-1:0] w1_vector_q;
 
-    // The port's registers are clocked only when some head could take it.
-    // A head of rank p without the lookup exists whenever the port picks,
-    // so the enable waits for no lookup, and the store ignores a port whose
-    // valid is low.
-    lpd_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (|rank_free[p]),
-      .test_enable (scan_enable),
-      .gated_clk   (port_clk)
-    );
+    // Ports 1 and 2 are clocked only when some head could take them. A head
+    // of rank p without the lookup exists whenever port p picks, so the
+    // enable waits for no lookup, and the store ignores a port whose valid is
+    // low. Port 0 takes a line in nearly every cycle at the line rate, so it
+    // has no gate.
+    if (p == 0) begin : g_busy
+      assign port_clk = clk;
+    end else begin : g_gated
+      lpd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (|rank_free[p]),
+        .test_enable (scan_enable),
+        .gated_clk   (port_clk)
+      );
+    end
 
     always_comb begin
       slot_next   = '0;
