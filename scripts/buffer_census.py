@@ -641,7 +641,10 @@ class HoldPaths:
         names = sorted(units)
         if len(names) <= 2:
             return "logic from " + "+".join(names)
-        return "logic from " + units.most_common(1)[0][0] + " and more"
+        # Ties go to the first name, since the DEF and the netlist meet the
+        # cone's units in different orders
+        leader = min(units.items(), key=lambda item: (-item[1], item[0]))[0]
+        return "logic from " + leader + " and more"
 
     def sink_class(self, term, start):
         inst, pin = term
