@@ -38,11 +38,11 @@ View                      Content
 ``lpd_spares.csv``        spare cells with their places and tie nets (section 11)
 ========================  ===============================================================
 
-Every view is new in release 2.1, written from its own layout. The grade
+Every view is written anew from its own layout (run R42). The grade
 keeps release 1.4's outline, pins and macros, and ``make views`` checks that
 its LEF equals release 1.4's byte for byte once the full-die blockages on
 the SLVT and RVT implant layers, which no router reads, are left out (sha256
-3ef9bf2408855e89, run R36). Standard cells are RVT, LVT and SLVT (section
+3ef9bf2408855e89, run R42). Standard cells are RVT, LVT and SLVT (section
 3.2); the clock network and the spare cells are LVT.
 
 Each timing model is written in a session with only its own corner loaded,
@@ -102,25 +102,25 @@ Bumps over the block    15 VDD and 20 VSS, counting pads at the edges
 
 The block's power in the workload run (a lookup every cycle and a line every
 cycle on other banks, at 800 ps) and its static drop at the typical corner
-are listed below, from the sign-off command in run R36 (its power table, by
+are listed below, from the sign-off command in run R42 (its power table, by
 ``scripts/power_by_purpose.py``), beside release 2.0's (run R29). Each macro
 draws its Liberty power in the workload, which covers the 2.27 mW while
 accessed and 0.1 mW idle that the 1.25 GHz grade asks of the IR analysis.
 
 ==========================  ==============  ==============
-Figure                      R36, 800 ps     R29, 800 ps
+Figure                      R42, 800 ps     R29, 800 ps
 ==========================  ==============  ==============
-Total power                 58.91 mW        61.23 mW
+Total power                 58.89 mW        61.23 mW
 Energy a cycle              47.1 pJ         49.0 pJ
-Macros (typical view)       31.69 mW        31.69 mW
-Clock network               5.48 mW         5.57 mW
-Registers                   11.71 mW        12.05 mW
-Hold-repair cells           0.40 mW         1.77 mW
+Macros (typical view)       30.24 mW        31.69 mW
+Clock network               6.03 mW         5.57 mW
+Registers                   12.51 mW        12.05 mW
+Hold-repair cells           0.41 mW         1.77 mW
 Spare cells                 0.11 mW         0.11 mW
-Leakage                     2.13 mW         2.24 mW
+Leakage                     2.17 mW         2.24 mW
 Leakage of the macros       2.06 mW         2.06 mW
-Static drop, VDD            1.26% (8.8 mV)  1.26% (8.8 mV)
-Static drop, VSS            0.98% (6.8 mV)  1.01% (7.1 mV)
+Static drop, VDD            0.98% (6.8 mV)  1.26% (8.8 mV)
+Static drop, VSS            0.89% (6.2 mV)  1.01% (7.1 mV)
 ==========================  ==============  ==============
 
 The drop is the block's own, from the M9 straps down. The core's grid and
@@ -129,12 +129,12 @@ power is the typical Liberty view's, so the macro part is an estimate. The
 power goal of the grade is at most 60.0 mW from release 2.1 on (64.0 mW for
 release 2.0).
 
-Leakage at the slow corner (SS, 0.63 V, 100 C) is 2.73 mW by the project's
-leakage report (run R36), against 3.59 mW for release 2.0 (run R29): 0.67
+Leakage at the slow corner (SS, 0.63 V, 100 C) is 3.00 mW by the project's
+leakage report (run R42), against 3.59 mW for release 2.0 (run R29): 0.94
 mW of standard cells from the slow Liberty (release 2.0: 1.52 mW), and the
 macros' 2.06 mW from their typical view, since the kit has no slow one. The
-real macro figure at 100 C will be higher. Of the standard cells, 55% are
-RVT (32,848, 0.07 mW), 41% LVT (24,185, 0.39 mW) and 4.2% SLVT (2,525, 0.21
+real macro figure at 100 C will be higher. Of the standard cells, 52% are
+RVT (35,642, 0.07 mW), 41% LVT (27,901, 0.44 mW) and 6.6% SLVT (4,516, 0.43
 mW), after the leakage recovery's threshold swap; the clock network, the
 spare cells and the cells on port paths keep their flavours from the
 closing ECO.
@@ -146,30 +146,31 @@ closing ECO.
 all sixteen macros, at 800 ps in mode ``func`` (the 1.25 GHz grade). The
 insertion delay from the clock pin to the registers and macros in mode
 ``func`` is listed below, from the project's clock-tree check on the final
-layout of run R36 (release 2.0, run R29: 272.1 to 304.3 ps and 32.2 ps of
+layout of run R42 (release 2.0, run R29: 272.1 to 304.3 ps and 32.2 ps of
 skew at SS). The L1 and fetch trees must be built to the same insertion at
 each corner, because the port budgets below carry no skew allowance.
 
 =========  ==========  ===========  ==========  ==========
 Corner     Min (ps)    Mean (ps)    Max (ps)    Skew (ps)
 =========  ==========  ===========  ==========  ==========
-Slow       267.5       289.0        313.4       45.9
-Typical    202.6       217.9        235.8       33.2
-Fast       165.9       177.8        192.3       26.5
+Slow       271.1       295.9        323.6       52.5
+Typical    201.0       219.8        242.1       41.1
+Fast       161.6       177.7        197.8       36.2
 =========  ==========  ===========  ==========  ==========
 
 The specification allows at most 380 ps of insertion and 60 ps of skew at the
 slow corner. The whole clock network is LVT, buffers and gates (release 2.0
-had 41 of the 66 gates in SLVT). The macro's clock pin timing rests on its
+had 41 of its 66 gates in SLVT). The macro's clock pin timing rests on its
 typical-only view.
 
 The port registers' clocks lie close to the mean arrival from which the port
-budgets count. Halfway between early and late arrival, the fill registers,
-the F1 registers that they feed, the W1 write registers and the macros'
-clock pins lie within 10.8 ps of it at FF and 16.1 ps at SS (``make
-register-offsets``, run R36); the latest are the fill link's payload
-registers. The sign-off command's clocks check reads the port registers
-within 23.0 ps of the mean at SS against its window of 40 ps.
+budgets count. Halfway between early and late arrival, the fill registers
+and the F1 registers that they feed lie within 9.3 ps of it at FF, and the
+macros' clock pins and the W1 write registers of port 0 within 12.8 ps
+(``make register-offsets``, run R42). The gated W1 registers of ports 1 and
+2 lie up to 15.6 ps after it. The sign-off command's clocks check reads the
+port registers within 26.0 ps of the mean at SS against its window of
+40 ps.
 
 5. Reset and store sweep
 ========================
@@ -200,8 +201,10 @@ target. The block takes one lookup and one line in every cycle, on different
 line banks, at 64 offsets per cycle, however lines and lookups move between
 banks, as long as no lookup names a slot in flight. The write queue writes up
 to three lines a cycle, one in each bank that the lookup leaves free, and
-commits one a cycle, which the acknowledge port carries. The workload run of the testbench
-measured the figures below in run R29 at 800 ps, and at 32 offsets in run R06.
+commits one a cycle, which the acknowledge port carries. The workload run
+of the testbench, which ends with two patterns of moving banks, measured the
+figures below in run R42 at 800 ps, and at 32 offsets with ``make
+sim-offsets32`` on commit 92230f0.
 
 =================================  ===========  ===========
 Figure                             Measured     Target
@@ -272,38 +275,38 @@ wire, but for ``rst_n``, which feeds the next state of the port registers
 directly (section 5) through the reset's distribution from the north edge.
 
 The slow timing model's port arcs agree with the flat timing of the routed
-block within 0.7 ps on every interface (run R36), as the *Phyllite-LPD port
-arcs* table gives in full. The longest response clock to output is 511.0 ps
-(508.5 ps in release 2.0), the longest ``scan_out`` clock to output 504.0 ps
-at ``scan_out[10]`` (513.0 ps) and the ``rst_n`` setup -37.5 ps (-28.4 ps),
+block within 2.0 ps on every interface (run R42), as the *Phyllite-LPD port
+arcs* table gives in full. The longest response clock to output is 495.7 ps
+(508.5 ps in release 2.0), the longest ``scan_out`` clock to output 517.2 ps
+at ``scan_out[11]`` (513.0 ps) and the ``rst_n`` setup -22.6 ps (-28.4 ps),
 each meeting its budget with at least 30 ps of setup slack. The core must
 apply its 5% derates to the models too, since their clock-to-output arcs
-carry none. The block asks for up to 222 ps of input hold at ``clk``
-(``scan_in``, and 197 ps at ``fill_*``), because its clock reaches the input
-registers about 268 to 313 ps after the edge at ``clk``. The core's tree
+carry none. The block asks for up to 192 ps of input hold at ``clk``
+(``scan_in``, and 190 ps at ``fill_*``), because its clock reaches the input
+registers about 271 to 324 ps after the edge at ``clk``. The core's tree
 must match that insertion (section 4).
 
 The fill pins' hold budget of 0 ps from the mean arrival costs about 40 ps
 of delay at the fast corner for each ``fill_data`` bit, although the fill
-link's registers lie within 11 ps of the mean (run R36): a port path counted
+link's registers lie within 10 ps of the mean (run R42): a port path counted
 from the reference register pin takes no common-path credit, so the clock's
 early-to-late spread (about 29 ps at FF) stands in full beside the
 uncertainty, the hold time and the margin. The kit's delay cells carry it in
-about 1,100 cells, 88 um2 (release 2.0: 2,388 buffers, 199 um2, about five a
-bit; run R36). A core
+about 1,450 cells, 107 um2 (release 2.0: 2,388 buffers, 199 um2, about five a
+bit; run R42). A core
 that can give the fill inputs some hold delay outside would save them.
 
 8. Test mode
 ============
 
 Mode ``shift`` holds ``scan_enable`` at 1 and shifts the scan chains at
-100 MHz on ``clk``. Chains 0 to 12 hold 690 scan flops and chains 13 to 15
-hold 689, each from ``scan_in[i]`` to ``scan_out[i]`` (run R36; release 1.4
-had 14 of 690 and 2 of 689, with the entry fill register on a spare flop in
-chain 13). ``lpd_scan.def`` lists every chain in its SCANCHAINS section with
+100 MHz on ``clk``. Chain 0 holds 646 scan flops and chains 1 to 15 hold
+645, each from ``scan_in[i]`` to ``scan_out[i]`` (run R42; the write queue
+of releases up to 2.0 gave chains of 689 and 690). ``lpd_scan.def`` lists every chain in its SCANCHAINS section with
 its flops in shift order, each entered at SI and left at QN. Each scan flop
-drives QN, the complement of its stored bit, so the chains of 690 flops do
-not invert from ``scan_in`` to ``scan_out`` and the three chains of 689 do.
+drives QN, the complement of its stored bit, so the chain of 646 flops does
+not invert from ``scan_in`` to ``scan_out`` and the fifteen chains of 645
+do.
 Within each chain the flops behind one clock gate follow each other, ordered
 by the clock tree's leaf nets once the tree stands (specification, section
 9). The
@@ -316,10 +319,10 @@ SE and SI tied low (section 11).
 In mode ``func`` each chain's last flop drives its ``scan_out`` pin on the
 north edge within the 318 ps that the 455 ps output delay leaves at 800 ps.
 Since the chains are ordered after the tree, a chain may end on a flop far
-from the north edge (chain 13 on a queue entry's flop in run R36); every
-endpoint, the chain ends included, keeps at least +35.0 ps of setup by the
-flow's timing after the leakage recovery, which leaves the cells on port
-paths alone (run R36).
+from the north edge (chains 8 to 15 on a queue entry's or a W1 register's
+flop in run R42); every endpoint, the chain ends included, keeps at least
++35.0 ps of setup by the flow's timing after the leakage recovery, which
+leaves the cells on port paths alone (run R42).
 
 9. Store macro
 ==============
@@ -340,15 +343,16 @@ same, with the whole line in one beat, but the decoders take a line over two
 cycles, so ``fill_ready`` is low in the cycle after each line completes and
 the line rate halves to 500 per 1,000 cycles. A line commits at 9 cycles
 at the earliest instead of 8. The lookup path does not change. The whole
-testbench passes at 32 offsets (run R06), and synthesis gives the cells
-below.
+testbench passes at 32 offsets (``make sim-offsets32``), and synthesis of
+commit 92230f0 gives the standard cells below (run R41 at 64 offsets, and
+the same commit with the size parameter at 32).
 
 ===============================  ===========  ===========
 Figure                           64 offsets   32 offsets
 ===============================  ===========  ===========
-Cells                            50,724       42,398
-Registers                        11,037       10,645
-Standard-cell area (um2)         7,501.1      6,616.0
+Standard cells                   57,939       50,255
+Registers                        10,321       9,928
+Standard-cell area (um2)         8,246.2      7,419.1
 ===============================  ===========  ===========
 
 No layout has been made at 32 offsets.
@@ -558,34 +562,31 @@ take about 20 minutes each, most of it the proofs; the test command does not
 run them. On the grade's layouts:
 
 =========================  ==============  ===============  ===============  ===============
-Figure                     Trial, placed   R27, placed      R27 final        Release 2.1
-                           (run R26)                        (R29's layout)   final (R36's)
+Figure                     Trial, placed   R27, placed      R27 final        Final, R41
+                           (run R26)                        (R29's layout)   (R42's layout)
 =========================  ==============  ===============  ===============  ===============
 Start bytes served         63 of 63        63 of 63         63 of 63         63 of 63
-Spares fitted              140             141              140              138
-NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27         24 of 27
-Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1    84.8 to 230.6
-Least slack after (ps)     15.6            2.5              18.2             33.7
-Start bytes under 30 ps    7               6                5                not counted
+Spares fitted              140             141              140              149
+NAND3 taken, of in reach   26 of 26        26 of 27         27 of 27         22 of 24
+Slack through joins (ps)   45.6 to 224.2   45.9 to 231.7    79.5 to 225.1    78.0 to 289.0
+Least slack after (ps)     15.6            2.5              18.2             15.1
+Start bytes under 30 ps    7               6                5                3
 after the fix
 =========================  ==============  ===============  ===============  ===============
 
-Release 2.1's fit ran on the final layout after the leakage recovery, which
+The last fit ran on the final layout of run R41 after the leakage recovery,
+whose DEF equals that of the sign-off run R42 byte for byte. The recovery
 holds the fix's 63 join paths and its term's input cones at the slack that
 they had before it (at most 0.5 ps lost), so the threshold swap spends none
-of the fix's room (review PR-2). The fit takes 20 NAND2, 9 NOR2, 11 AND2, 8
-OR2, 23 AOI21, 23 OAI21, 24 NAND3 and 20 NOR3, and it meets setup with 33.7
-ps to spare at its worst start byte, against 18.2 ps on release 2.0's
-layout. The fit chooses, among the ways that keep setup at 0 ps or more,
-the one with the fewest spare cells, so the least slack after it is that
-choice's and not the room left: the best way of every start byte keeps at
-least 67.1 ps (run R36). R33's layout read 0.7 ps at start byte 12, whose
-chosen way crossed two clusters and whose best way kept 75.7 ps.
+of the fix's room (review PR-2). The fit takes 29 NAND2, 14 NOR2, 16 AND2, 9
+OR2, 18 AOI21, 22 OAI21, 22 NAND3 and 19 NOR3 of the 24 clusters in reach,
+and it meets setup with 15.1 ps to spare at its worst start byte (15),
+against 18.2 ps on release 2.0's layout. The fit chooses, among the ways
+that keep setup at 0 ps or more, the one with the fewest spare cells, so the
+least slack after it is that choice's and not the room left: the best way of
+every start byte keeps at least 48.2 ps (run R41).
 
-On the final layout the fix takes 24 NAND2, 11 NOR2, 11 AND2, 6 OR2, 23
-AOI21, 21 OAI21, 27 NAND3 and 17 NOR3 of the 27 clusters in reach, and the
-least slack after it is at start byte 43. The provision serves the fix at
-800 ps. The placed layout of R27 reads lower, because its repair had not yet
+The provision serves the fix at 800 ps. The placed layout of R27 reads lower, because its repair had not yet
 reached the 30 ps that the tree and global-route stages then took it to
 (run R27). The limits of the figures are those of section 11.2: the new
 wires are not routed or extracted, hold and the extra load on the reused

@@ -27,7 +27,10 @@ R12 with the wider pin channels). This replaces
 the requirements' early figure of about 80,000 instances, which the first
 layouts approached only while the scan chains crossed clock gates freely and
 needed about 9,000 more hold buffers (69,652 cells in run R03). At 32
-offsets the block synthesizes to 42,398 cells (run R06).
+offsets the block synthesizes to 42,398 cells (run R06). The write queue's
+three write ports (section 6) later took synthesis to 57,939 standard cells,
+10,321 of them flops, and the placed block to 68,059 cells (run R42); at 32
+offsets synthesis gives 50,255.
 
 1. Level, clocks and modes
 ==========================
@@ -304,11 +307,11 @@ ports are sized up within the tree's own buffers, or the buffer above them,
 while their registers lie more than 4 ps after the mean at FF and the step
 brings the leaves under the same driver nearer that bound; no register
 changes its leaf or gate. The fill registers then lie within 10 ps of the
-mean at FF (-5.2 to +7.5 ps, run R37, against +10.8 ps without it in run
-R36).
+mean at FF (-5.2 to +7.5 ps in run R37 against +10.8 ps without it in run
+R36, and -8.3 to +9.3 ps in run R42).
 
 Every functional flop is a scan flop on one of sixteen chains of equal
-length (13 of 690 flops and 3 of 689). The chains take their regions of the
+length (one of 646 flops and 15 of 645, run R42). The chains take their regions of the
 core after the first global placement, and are ordered once the clock tree
 stands, before timing repair: within a chain the flops are grouped by the
 tree's leaf net within their clock gate, and each link between two flops is

@@ -68,6 +68,10 @@ R35  5cd8600  leakage, halt    +34.9           0         +12.3 (fast)   0 edges 
 R36  8da0507  sign-off         +38.0           0         +12.1 (fast)   0 edges   0 (0 deck)    9,251
 R37  5e57e28  leakage stage    +35.0           0         +12.3 (fast)   1 edge    0             9,268
 R38  69cc511  sign-off         +36.8           0         +11.4 (fast)   1 edge    0 (0 deck)    9,268
+R39  38df3dd  sign-off         +35.7           0         +11.8 (fast)   0 edges   0 (0 deck)    9,992
+R40  7afcfa0  leakage, halt    +37.7           0         +12.4 (fast)   8 edges   0             10,051
+R41  92230f0  leakage stage    +35.0           0         +12.5 (fast)   0 edges   0             9,991
+R42  92230f0  sign-off         +36.4           0         +12.3 (fast)   0 edges   0 (0 deck)    9,991
 ===  =======  ===============  ==============  ========  =============  ========  ============  ===============
 
 2. Records
@@ -152,6 +156,10 @@ The records are listed below.
   sized up after the tree, the two forms dropped before it, the flow
   through the leakage recovery with the register offsets (R37), and the
   whole sign-off run of that head from a fresh clone (R38).
+- ``r39_line_rate.rst``: the write queue's per-bank writes for the line
+  rate on moving banks, the cases on the previous design, the working runs
+  with and without clock gates on the write ports (R39 to R41), and the
+  whole sign-off run from a fresh clone (R42).
 
 3. RTL freeze
 =============

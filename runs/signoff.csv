@@ -20,19 +20,19 @@ lpd_1g25,bench_lines_per_kcycle,1000
 lpd_1g25,bench_lookup_latency_cycles,4
 lpd_1g25,bench_lookups_per_kcycle,1000
 lpd_1g25,bench_offsets_per_cycle,64
-lpd_1g25,cell_area_um2,9267.7
+lpd_1g25,cell_area_um2,9990.8
 lpd_1g25,core_area_um2,31666.4
 lpd_1g25,die_area_um2,33254.5
 lpd_1g25,excepted_endpoints,0
 lpd_1g25,exceptions,2
-lpd_1g25,hold_slack_ns,0.011433
+lpd_1g25,hold_slack_ns,0.012306
 lpd_1g25,line_rate_per_kcycle_at_64_offsets,1000
 lpd_1g25,period_ns,0.8
-lpd_1g25,power_mw,59.1685
-lpd_1g25,setup_slack_ns,0.036784
-lpd_1g25,synth_cells,51694
-lpd_1g25,timed_endpoints,46744
-lpd_1g25,wire_length_um,532985
+lpd_1g25,power_mw,58.8945
+lpd_1g25,setup_slack_ns,0.036411
+lpd_1g25,synth_cells,57939
+lpd_1g25,timed_endpoints,43874
+lpd_1g25,wire_length_um,656487
 lpd_eco,bench_lines_per_kcycle,1000
 lpd_eco,bench_lookup_latency_cycles,4
 lpd_eco,bench_lookups_per_kcycle,1000
