@@ -463,7 +463,7 @@ Reset and scan                455 ps input and output delay                     
 Setup slack at SS             at least +30 ps on every endpoint                            +30 ps kept by every repair, aimed at +37 ps in the closing ECO
 Hold slack                    at least +10 ps at FF, TT and SS                             10 ps kept by every repair, aimed at 13 ps in the closing ECO
 Lookup latency                at most 5 cycles                                             4 cycles
-Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets
+Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets on any banks, 16 entries
 Clock insertion and skew      380 ps and 60 ps                                             330 ps and 45 ps
 SLVT share of standard cells  at most 25%                                                  under 15%: LVT as base flavour, SLVT where repair needs it, RVT by the leakage stage
 Static IR drop per rail       at most 3%                                                   below 1.5%
