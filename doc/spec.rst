@@ -332,9 +332,10 @@ west and east, sized for 62% utilization of standard cells and macros at the
 floorplan. The plan's estimate of about 10,000 um2 of standard cells and
 11,236 um2 of macros gives a core near 150 by 225 um. The first synthesis
 replaces that estimate, and the outline is fixed at RTL freeze. The write
-queue's three write ports (section 6), added later in the same outline, take
-the starting utilization to about 63.8%, and the floorplan check allows 61%
-to 64%.
+queue's three write ports (section 6), added after RTL freeze, take the
+starting utilization in that outline to 63.83% (run R42), so the target of
+62% is missed. The floorplan check holds the target of 62% within a point,
+and the miss stands in the pending list with its figure.
 
 The macros form a 4-by-4 array against the east part of the core and the north
 edge. Each column is a lane that holds vector v of banks 0 to 3 from north to

@@ -104,8 +104,8 @@ CHECK_PLACED_DEF    ?= $(FLOW_RESULTS)/3_place.def
 CHECK               = $(VIEWER) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl)
 
 check-floorplan: place
-	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan CHECK_DEF=$(abspath $(CHECK_FLOORPLAN_DEF))
-	$(CHECK) RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=placed CHECK_DEF=$(abspath $(CHECK_PLACED_DEF))
+	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan CHECK_STAGE=floorplan CHECK_PENDING=$(abspath $(PENDING)) CHECK_DEF=$(abspath $(CHECK_FLOORPLAN_DEF))
+	$(CHECK) RUN_LOG_NAME_STEM=check_placed CHECK_STAGE=placed CHECK_PENDING=$(abspath $(PENDING)) CHECK_DEF=$(abspath $(CHECK_PLACED_DEF))
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -62,9 +62,9 @@ Sign-off power, workload        60.19 mW       not run          58.89 mW
 
 R39 (the RTL of commit 9bc7ba8) first stopped in the project's floorplan
 check, which held the starting utilization to 62% within a point; the three
-write ports take it to 63.82% in the frozen outline. The check now allows
-61% to 64% (commit 38df3dd). Its whole ``make signoff`` then gave SIGNOFF
-FAIL on two items only::
+write ports take it to 63.82% in the frozen outline. The check was then
+widened to 61% to 64% (commit 38df3dd; see the correction at the end). Its
+whole ``make signoff`` then gave SIGNOFF FAIL on two items only::
 
     FAIL  goals        7 of 8 items passed, 0 s
             fail power_mw: 60.187 (at most 60)
@@ -103,7 +103,8 @@ group alone read 58.89 mW.
 R42, a fresh clone of commit 92230f0 with an empty build folder and an empty
 home, ran ``make signoff`` with ``--record`` (8 flow threads, ``-j 4``) in
 72 minutes. Its synthesized netlist and its final DEF equal R41's byte for
-byte. The project's own checks passed: floorplan (63.83%), withdrawn shape,
+byte. The project's own checks passed: floorplan (63.83%, under the window
+of 61% to 64%; see the correction at the end), withdrawn shape,
 flow (no gcell edge over capacity, no router violation, nothing unrouted),
 bump sources, leakage, spares, equivalence of the final netlist, scan shift
 and four-state reset simulation, SLVT share, clock tree and the views. The
@@ -172,3 +173,11 @@ beside R42's sign-off run) passed in 14 minutes 42 seconds.
 
 Not run on R42: a second sign-off run with the record check, and the
 release run under the command's release bars.
+
+Correction: widening the floorplan check to 61% to 64% (commit 38df3dd)
+relaxed the target of 62% instead of listing the miss. The check holds 62%
+within a point again and reads the pending list, where the miss stands under
+``floorplan_utilization`` with R42's figure. Run on R42's floorplan DEF, the
+restored check reports 63.83% open with that row and fails without it; on a
+copy of that DEF with one in thirteen of its logic cells removed (62.58%) it
+fails with the row (remove it) and passes without it.

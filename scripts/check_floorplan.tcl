@@ -2,6 +2,10 @@
 # check_floorplan.tcl -- floorplan and scan targets on a layout
 # ==============================================================================
 
+# CHECK_STAGE is floorplan or placed, CHECK_DEF the layout and CHECK_PENDING
+# the pending list, whose row floorplan_utilization turns a miss of the
+# starting utilization into an open item.
+
 set failures 0
 proc fail { message } {
   global failures
@@ -10,6 +14,12 @@ proc fail { message } {
 }
 proc pass { message } {
   puts "ok    $message"
+}
+set open_items 0
+proc open_item { message } {
+  global open_items
+  puts "OPEN  $message"
+  incr open_items
 }
 
 set stage $::env(CHECK_STAGE)
@@ -22,6 +32,20 @@ if { ![file readable $def] } {
   puts "FAIL  cannot read $def"
   exit 1
 }
+
+# Rows of the pending list under the project's own keys (no colon)
+if { ![info exists ::env(CHECK_PENDING)] || [catch {open $::env(CHECK_PENDING)} file] } {
+  puts "FAIL  cannot read the pending list '[expr { [info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : {} }]'"
+  exit 1
+}
+set pending {}
+foreach line [split [read $file] \n] {
+  set key [lindex [split [string trim $line]] 0]
+  if { $key ne "" && ![string match "#*" $key] && [string first : $key] < 0 } {
+    lappend pending $key
+  }
+}
+close $file
 
 # ------------------------------------------------------------------------------
 # Flow settings
@@ -92,12 +116,20 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set message [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
-# The outline was sized for 62% at RTL freeze and stays frozen. The write
-# queue's three write ports later added about 1.8 points in the same outline.
-if { $stage eq "floorplan" && ($utilization < 61.0 || $utilization > 64.0) } {
-  fail "$message, not within 61% to 64%"
-} else {
+# The target is 62% within a point at the floorplan. A miss passes only as an
+# open item, while the row floorplan_utilization stands in the pending list,
+# and that row fails once the target is met.
+set on_target [expr { abs($utilization - 62.0) <= 1.0 }]
+if { $stage ne "floorplan" } {
   pass $message
+} elseif { $on_target && "floorplan_utilization" in $pending } {
+  fail "$message meets 62% within a point, but the pending row floorplan_utilization stands: remove it"
+} elseif { $on_target } {
+  pass $message
+} elseif { "floorplan_utilization" in $pending } {
+  open_item "$message, not 62% within a point (pending floorplan_utilization)"
+} else {
+  fail "$message, not 62% within a point"
 }
 
 # ------------------------------------------------------------------------------
@@ -424,4 +456,4 @@ if { $failures > 0 } {
   puts "check_floorplan: $failures failures in $def"
   exit 1
 }
-puts "check_floorplan: $stage checks passed for $def"
+puts "check_floorplan: $stage checks passed for $def, $open_items open (pending)"
