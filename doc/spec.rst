@@ -11,8 +11,8 @@ slots. The fetch unit on the east side sends a slot and a branch-target offset
 in any cycle, and the engine answers four cycles later with the start vector
 from the target and a hit bit. There is one engine per core.
 
-The block is one flat level, ``lpd``, of about 62,000 standard cells and
-sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.25 GHz at the slow
+The block is one flat level, ``lpd``, of 68,059 standard cells (run R42)
+and sixteen ``fakeram_256x64`` macros on ASAP7, closed at 1.25 GHz at the slow
 corner from release 2.0 on (section 1); release 1.4 and the releases before
 it were closed at 1.1 GHz. What is seen at the ports, cycle by cycle, is given in the
 *Phyllite-LPD interface specification*. This datasheet gives the
@@ -29,8 +29,7 @@ layouts approached only while the scan chains crossed clock gates freely and
 needed about 9,000 more hold buffers (69,652 cells in run R03). At 32
 offsets the block synthesizes to 42,398 cells (run R06). The write queue's
 three write ports (section 6) later took synthesis to 57,939 standard cells,
-10,321 of them flops, and the placed block to 68,059 cells (run R42); at 32
-offsets synthesis gives 50,255.
+10,321 of them flops; at 32 offsets synthesis gives 50,255.
 
 1. Level, clocks and modes
 ==========================
@@ -461,7 +460,7 @@ Lookup inputs                 455 ps input delay                                
 Response outputs              410 ps output delay                                          363 ps from the pin registers
 Fill ready and acknowledge    365 ps output delay                                          408 ps from the pin registers
 Reset and scan                455 ps input and output delay                                318 ps to and from the pin registers
-Setup slack at SS             at least +30 ps on every endpoint                            +30 ps kept by every repair, aimed at +37 ps in the closing ECO
+Setup slack at SS             at least +30 ps on every endpoint                            0 ps after placement, +40 ps after the tree and global routing, +37 ps in the closing ECO
 Hold slack                    at least +10 ps at FF, TT and SS                             10 ps kept by every repair, aimed at 13 ps in the closing ECO
 Lookup latency                at most 5 cycles                                             4 cycles
 Line rate                     1,000 lines per 1,000 cycles                                 one line per cycle at 64 offsets on any banks, 16 entries
@@ -590,7 +589,7 @@ The strip spans the core's width from its south edge to the array's, less
 the macros' halo. The west part spans the core's height above the strip and
 is split into the decode array and the start chains at two thirds of its
 width, and the channels lie between the lanes' halos. The 1,152 spares are
-about 1.8% of the 62,000 standard cells, and with their 144 tie cells they
+about 1.8% of the plan's 62,000 standard cells, and with their 144 tie cells they
 take about 150 um2, 1.6% of the standard-cell area of the layout and half a
 point of utilization. Every spare and tie cell
 is named ``spare_<region>_<cluster>_<kind>_<n>`` (for example
